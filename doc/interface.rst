@@ -169,7 +169,7 @@ The scratchpad must give a row request the data of every dout beat that was acce
 Registers
 ---------
 
-The register file is an AXI4-Lite slave on clk_cfg with one outstanding access each way. Address bits 1 and 0 are ignored. AW and W may arrive in either order or together. awready and wready stay high until that channel's part of the write is taken, and the write is performed once both have arrived. bvalid follows on the next edge and is held until bready. A read is accepted when no read response is waiting, and rvalid follows on the next edge, with rdata held until rready. A mapped address answers OKAY (0) and an unmapped one SLVERR (2), with rdata 0 and no effect. A write to a read-only register answers OKAY and changes nothing. Byte strobe 0 enables the write of bits 7:0, and the other strobes cover bits that no register has.
+The register file is an AXI4-Lite slave on clk_cfg with one outstanding access each way. Address bits 1 and 0 are ignored. AW and W may arrive in either order or together. awready and wready stay high until that channel's part of the write is taken, and the write is performed on the edge at which the second of them is taken. bvalid rises on that edge and is held until bready, so the B transfer happens on the next edge at the earliest. A read is accepted when no read response is waiting. rvalid and rdata are registered on the edge that accepts the read and held until rready. A mapped address answers OKAY (0) and an unmapped one SLVERR (2), with rdata 0 and no effect. A write to a read-only register answers OKAY and changes nothing. Byte strobe 0 enables the write of bits 7:0, and the other strobes cover bits that no register has.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ Requests that meet
 Resets
 ------
 
-Each domain has its own active-low reset. Assertion takes effect at once on the domain's ports, and the release is synchronized in two stages, so the domain leaves reset on the second rising edge of its clock after the release. No port accepts a transfer while the logic behind it is in reset.
+Each domain has its own active-low reset. Assertion takes effect at once on the domain's ports, and the release is synchronized in two stages, so the domain leaves reset on the second rising edge of its clock after the release. Its readys rise on that edge, and the first transfer can happen on the next one. No port accepts a transfer while the logic behind it is in reset. STATUS.core_reset passes through a two-stage clk_cfg synchronizer, so it follows the core reset two clk_cfg edges late on assertion and release.
 
 .. list-table::
    :header-rows: 1
