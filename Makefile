@@ -1,0 +1,56 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+BUILD := $(CURDIR)/build
+
+# PLATFORM
+PLATFORM_DIR := $(BUILD)/platform/asap7
+
+.PHONY: platform
+platform:
+	$(PYTHON) flow/platform/setup_platform.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM_DIR)
+
+# SYNTHESIS
+WORK_HOME := $(BUILD)/erft_aut
+ORFS_RESULTS := $(WORK_HOME)/results/asap7/erft_aut/base
+SYNTH_NETLIST := $(WORK_HOME)/synth/1_2_yosys.v
+
+# The platform's list is replaced on the command line, since its config.mk
+# sets it after ours. ICG cells stay usable, and DFFHQx4 is barred because it
+# has no scan twin, so flops map to DFFHQN.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=base \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# ORFS decides whether synthesis is up to date, and the copy keeps the date of
+# its netlist, so that later stages start again only after a new synthesis.
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): platform
+	$(ORFS) synth
+	mkdir -p $(@D)
+	cp -p $(ORFS_RESULTS)/1_2_yosys.v $@
+
+-include flow/pnr.mk
+
+# CONTINUOUS INTEGRATION
+SIGNOFF_CONFIG := signoff/erft_aut.toml
+CI_CORES ?= 8
+
+.PHONY: model_check function_check early_check ci
+model_check:
+	$(PYTHON) model/aut_model.py
+	! $(PYTHON) model/aut_model.py --fault > $(BUILD)/model_fault.log 2>&1
+
+function_check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(CI_CORES)
+
+early_check: $(PLACE_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff/early -j $(CI_CORES)
+
+ci: model_check function_check place floorplan_check floorplan_check_cases early_check

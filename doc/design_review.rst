@@ -1,0 +1,101 @@
+ERFT-AUT design review
+======================
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the specification and the plan alone. They worked concrete cases through it step by step: descriptor sequences and resets against the data stream, stalls against the pipeline, area and pin counts against the floorplan, and the timing, clock and power budgets across corners. They reported only faults they could show with a failing case. They also rebuilt the two-pass construction in a script, with the skewed banks, rotations, exit maps and row offsets, and every residue landed in its slot for g = 1, 3, 5, 25, N-1, N+1, 2N-1 and random odd g. All 2^20 settings of the 1, 2, 4, 2, 1 Benes network give the 40,320 lane permutations, which include all 32 affine codes, and the latency table walks to 15 edges.
+
+A second review, of the descriptor, the scratchpad ordering and the crossings between the clocks as they were then, found S1 to S4. The plan and ERFT-AUT interface carry every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With no request port, the queue holds D0 (g = 5), D1 (g = 6) and D2 (g = 5, pass 2). D1 is dropped, but the scratchpad still streams its 8,192 strided rows, which the unit takes as D2's input, and all later jobs are one descriptor off. A core reset at input beat 3,004 misaligns every later tile the same way.
+     - high
+     - Request port din_req, driven by the request generator, with rows requested only for a checked and started descriptor. The scratchpad's read port is reset with rst_core_n.
+     - ``bench run test=errors`` (dropped descriptors with other source bases between valid ones), ``bench run test=reset_core`` (core reset at input beat 3,004 with a pass 2 queued)
+   * - R2
+     - din_ready fell only when all 16 slots were full, so with the enable low or the queue empty a beat on din was taken and processed with stale constants.
+     - medium
+     - din_ready is high only while a request is outstanding, and low in reset.
+     - the din_ready check in every bench run, with the enable low and the queue full in ``bench run test=queue``
+   * - R3
+     - dout_ready falls at edge E. With the read side stalled by a registered enable while later stages ran on, beats read at E-4 to E needed five places where the plan had three. Holding the read side instead lost the beat on rdata_out when the read enable fell.
+     - medium
+     - Every stage from the SRAM read to the output register advances on one enable from the skid buffer's occupancy register, and rclk is gated by it, so rdata_out holds.
+     - ``bench run test=stalls``
+   * - R4
+     - Choosing the lane count nearest 46,000 cells after the first synthesis could pick 4 lanes. The 512-bit ports would then carry a beat every other cycle, and the stride, tiles, codes, banks and latency would all change.
+     - medium
+     - The plan is for 8 lanes. LANES stays a parameter, and another value needs a new plan and review.
+     - synthesis stage run, with the cell count at 8 lanes recorded against 46,000 in runs/, and signoff size
+   * - R5
+     - A limb count of 8 covers all 65,536 rows, so for any base pass 2's first output rows land on intermediate rows before they are read.
+     - medium
+     - Limb count 1 to 7 in 3 bits, and 0 is a descriptor error. Seven limbs work with the output 8,192 rows below the input.
+     - ``bench run test=limbs7`` (seven limbs, each pass 8,192 rows below its source), ``bench run test=errors`` (limb count 0)
+   * - R6
+     - In scan shift and from random start states, the SRAM enables and addresses are random, and the SRAM model sees a read and a write of one word in one cycle (about 12 times per scan load, 1.55% per random start).
+     - medium
+     - wen_in and ren_in are ANDed with the core's synchronized reset and the inverse of scan_mode.
+     - the project's scan shift simulation through every chain with the collision check on, and signoff gatesim in the full sign-off run
+   * - R7
+     - rst_core_n falls just after edge k-1. cmd_ready and din_ready are registers with a synchronous reset and stay high until edge k, so a descriptor or beat is taken at edge k as the queue clears and is lost without a flag. AXI4-Lite is the same on the cfg side, and the enable reaches the core for two more edges.
+     - medium
+     - Every port ready and valid, and the enable as the core sees it, is ANDed with its domain's synchronized reset.
+     - ``bench run test=reset_core``, ``bench run test=reset_cfg`` and ``bench run test=reset_both``
+   * - R8
+     - The placeholder SRAM Liberty charges 1.345 pJ on both edges of both clocks, and signoff's macro_mw adds to it, so sign-off would count 7.7 mW per SRAM against the specification's 2 mW.
+     - high
+     - The flow and signoff read a run-time copy of the SRAM Liberty without power tables, timing unchanged, and macro_mw gives the 2 mW. The figure is an estimate.
+     - signoff power in the full sign-off run, with 16 mW of macro power for the eight SRAMs
+   * - R9
+     - At about 43 mW (3 W/mm2), point feeds on a 50 um lattice put 4 to 9 VDD points over the block and give 2.1 to 5.5% static drop in a lower-bound model, against 2.5%.
+     - high
+     - Bumps on a 40 um lattice per rail, each landing on the M7 straps under a 10 um pad, with the grid designed for the registration with the fewest bumps over the block. Heavier M7 over the SRAM field and heavier M6.
+     - signoff ir in the full sign-off run, with the integration notes' sources at the fewest-bumps registration
+   * - R10
+     - The SRAMs' typical-only hold is 50 ps at every corner, but a clock advance built at SS shrinks to about 0.58 of itself at FF. An advance of 50 ps at SS leaves -2 to -7 ps of hold at FF on 640 SRAM input pins.
+     - medium
+     - The advance is at least 50 ps at FF (about 85 ps at SS), taken from the write, address and enable paths, which keep about 700 ps at SS.
+     - signoff hold at FF on the SRAM inputs in the full sign-off run, and the count of hold delay cells in its run record
+   * - R11
+     - Only M6 runs east to west over the SRAMs. The east pairs' write data and the west pairs' capture outputs put about 256 wires over each SRAM, more than 80% of M6's routable tracks there.
+     - medium
+     - A gap of at least 8 um between the SRAM rows, and each lane's buses routed at the height of its lane through the strips, the gap or over the macros, with a track count for each route in the plan.
+     - global route congestion map and overflow by layer over the SRAM field, in the full run
+   * - R12
+     - One ICGx1 driving a 64-flop lane group (about 40 fF) gives 170 to 340 ps of clock slew at TT, against ASAP7's 60 ps at the clock pins.
+     - low
+     - The tree is built below each gate.
+     - signoff clocks in the full sign-off run (clock-pin slew at TT)
+   * - R13
+     - Route-bit copies for each lane pair drive 128 selects at the levels that pair lanes 1 apart, not the 32 to 64 assumed.
+     - low
+     - One copy per output lane of each switch, placed beside the switch.
+     - placement stage run, timing of the route-bit nets
+   * - S1
+     - A single limb with g = N-1: pass 1's last tile (c = 1023) writes intermediate rows 0 to 7. Pass 2 starts right after pass 1's last request and asks for intermediate row 0 about ten cycles before the beat that writes it leaves the unit, so it reads stale data.
+     - high
+     - A pass-2 descriptor issues its first request only after all earlier output beats have been accepted on dout, and the scratchpad gives a request the data of every dout beat accepted before it.
+     - the testbench's checks that no row is requested before its pending pass-1 write and that pass 2 waits for the drain, in every bench run, with one-limb jobs for g = N-1 and 2N-1 in ``bench run test=elements``
+   * - S2
+     - The scratchpad applies the source base. The queue holds D0 (base 0x0000), D1 (even g, base 0x2000) and D2 (base 0x4000). D1 is dropped, but the scratchpad's list of bases moves on, so D2 reads region 0x2000 and all later jobs read one base behind.
+     - high
+     - src_base is in the descriptor, and the unit requests absolute rows (src_base + 8192 * limb + source row). The scratchpad applies no base.
+     - ``bench run test=errors``
+   * - S3
+     - rst_cfg_n asserts shortly before a core edge at which D0 at the head would start. The enable, ANDed with the cfg reset, falls with no relation to clk_core and reaches the flops that pop the queue and start the request generator through different delays, so D0 can leave the queue without starting, or start and stay queued.
+     - medium
+     - The AND output passes through a two-stage synchronizer on clk_core, and only its output decides a start.
+     - ``bench run test=queue`` and ``bench run test=reset_cfg`` (rst_cfg_n as a descriptor would start), signoff crossings in the full sign-off run
+   * - S4
+     - The error flags live in the core domain. A write-1-to-clear performed at cfg edge E is held until the next cfg edge, so the core applies it at E + 943 ps and again at E + 1,886 ps. A new error raised at E + 943 ps, the second core edge of that cfg cycle, wins there and is erased at the next edge.
+     - medium
+     - The flags live in aut_regs on clk_cfg. Each error event is held for two core cycles, so one cfg edge samples it, and a set wins over a clear on that edge.
+     - ``bench run test=errors`` (error on the clearing write's edge and on the core edge either side of it, for each flag)
