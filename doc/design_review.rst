@@ -1,7 +1,7 @@
 ERFT-AUT design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the specification and the plan alone. They worked concrete cases through it step by step: descriptor sequences and resets against the data stream, stalls against the pipeline, area and pin counts against the floorplan, and the timing, clock and power budgets across corners. They reported only faults they could show with a failing case. They also rebuilt the two-pass construction in a script, with the skewed banks, rotations, exit maps and row offsets, and every residue landed in its slot for g = 1, 3, 5, 25, N-1, N+1, 2N-1 and random odd g. All 2^20 settings of the 1, 2, 4, 2, 1 Benes network give the 40,320 lane permutations, which include all 32 affine codes, and the latency table walks to 15 edges.
+The plan was reviewed before design work, against the specification and the plan alone. The review worked concrete cases through it step by step: descriptor sequences and resets against the data stream, stalls against the pipeline, area and pin counts against the floorplan, and the timing, clock and power budgets across corners. Only faults that could be shown with a failing case were kept. The review also rebuilt the two-pass construction in a script, with the skewed banks, rotations, exit maps and row offsets, and every residue landed in its slot for g = 1, 3, 5, 25, N-1, N+1, 2N-1 and random odd g. All 2^20 settings of the 1, 2, 4, 2, 1 Benes network give the 40,320 lane permutations, which include all 32 affine codes, and the latency table walks to 15 edges.
 
 A second review, of the descriptor, the scratchpad ordering and the crossings between the clocks as they were then, found S1 to S4. The plan and ERFT-AUT interface carry every fix below.
 
