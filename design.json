@@ -26,11 +26,25 @@
   ],
   "bench": {
     "top": "erft_aut_tb",
-    "files": ["tb/erft_aut_tb.sv"],
+    "files": ["tb/aut_scratchpad.sv", "tb/erft_aut_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=elements +seed=1",
+      "+test=stalls +seed=2",
+      "+test=errors +seed=3",
+      "+test=limbs7 +seed=4",
+      "+test=queue +seed=5",
+      "+test=axi +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_cfg +seed=8",
+      "+test=reset_both +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/aut_model.py",
