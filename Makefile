@@ -44,10 +44,11 @@ CI_CORES ?= 8
 
 .PHONY: model_check function_check early_check ci
 model_check:
+	mkdir -p $(BUILD)
 	$(PYTHON) model/aut_model.py
 	! $(PYTHON) model/aut_model.py --fault > $(BUILD)/model_fault.log 2>&1
 
-function_check:
+function_check: platform
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(CI_CORES)
 
 early_check: $(PLACE_ODB)
