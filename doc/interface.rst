@@ -134,7 +134,7 @@ A descriptor is one 64-bit word on cmd_desc.
 
 The unit checks a descriptor in the cycle that it is accepted. A descriptor with an even g, a limb count of 0 or a reserved bit set is dropped. It never enters the queue, no row is requested for it, and the matching error flag is set (all that apply). The queue holds four checked descriptors. cmd_ready is low while it is full and while the core is in reset, so a command presented to a full queue waits until a place frees.
 
-A descriptor starts when it is at the head of the queue, the previous descriptor has issued all its row requests, and the enable (CTRL.enable as the core sees it) is high. A pass-2 descriptor also waits until every output beat of all earlier descriptors has been accepted on dout, because its rows are the ones those beats write. Once started, a descriptor always runs to its last output beat, whatever the enable does. Clearing the enable only stops the next start. A descriptor that reaches the head as software clears the enable either starts or stays queued, and which one is not defined; it never starts in part.
+A descriptor starts when it is at the head of the queue, the previous descriptor has issued all its row requests, and the enable (CTRL.enable as the core sees it) is high. A pass-2 descriptor also waits until every output beat of all earlier descriptors has been accepted on dout, because its rows are the ones those beats write. A write of CTRL.enable reaches the core within three clk_core edges. Once started, a descriptor always runs to its last output beat, whatever the enable does. Clearing the enable only stops the next start. A descriptor that reaches the head as software clears the enable either starts or stays queued, and which one is not defined; it never starts in part.
 
 Passes
 ------
@@ -159,7 +159,7 @@ The unit requests a row only when the tile buffer has room for its beat, countin
 
 dout_ready may fall in any cycle. The unit then holds dout_valid, dout_data and dout_addr until the transfer, loses and repeats no beat, and stops requesting rows once the tile buffer is full.
 
-Without gaps on din and without backpressure on dout, one beat enters and one leaves in every cycle across tiles, limbs and descriptors. The exception is the start of a pass-2 descriptor, which waits for the earlier output to drain. The first output beat of a descriptor leaves at most 17 clk_core cycles after its first input beat (15 in this design), counted from the din transfer edge to the dout transfer edge. With the scratchpad answering at a fixed latency of two cycles, one limb's pass 1 and pass 2 take at most 16,418 cycles from the first input beat of pass 1 to the last output beat of pass 2.
+Without gaps on din and without backpressure on dout, one beat enters and one leaves in every cycle across tiles, limbs and descriptors. The exception is the start of a pass-2 descriptor, which waits for the earlier output to drain. The first output beat of a descriptor leaves at most 17 clk_core cycles after its first input beat (15 in this design), counted from the din transfer edge to the dout transfer edge, when the tile buffer holds no earlier tile and dout_ready stays high. With the scratchpad answering at a fixed latency of two cycles, one limb's pass 1 and pass 2 take at most 16,418 cycles from the first input beat of pass 1 to the last output beat of pass 2.
 
 Ordering with the scratchpad
 ----------------------------
@@ -208,7 +208,7 @@ The register file is an AXI4-Lite slave on clk_cfg with one outstanding access e
 Requests that meet
 ------------------
 
-- An error that is set in the clk_cfg cycle in which software clears that flag stays set. This holds for a core error on either of the two clk_core edges inside that clk_cfg cycle.
+- An error that is set in the clk_cfg cycle in which software clears that flag stays set. That cycle ends at the clk_cfg edge that performs the write, and the rule holds for a core error on either of its two clk_core edges, the one at the write and the one before it.
 - A read and a write of one register performed on one edge: the read returns the value before the write.
 - A command presented while the queue is full waits with cmd_valid high until cmd_ready rises.
 - A descriptor at the head of the queue as the enable is cleared either starts or stays queued (see Descriptor).
@@ -235,4 +235,4 @@ Each domain has its own active-low reset. Assertion takes effect at once on the 
 Scan
 ----
 
-In scan shift, scan_en and scan_mode are 1, both clock ports run at 100 MHz in phase, and scan_mode bypasses the reset synchronizers so that the reset ports act directly. The SRAM enables are held off while scan_mode is 1 or the core is in reset. The eight chains are stitched by the flow, and scan_out reads 0 in the RTL.
+In scan shift, scan_en and scan_mode are 1 and both clock ports run at 100 MHz in phase. scan_mode bypasses the reset synchronizers, so while it is 1 each domain is in reset exactly while its reset port is low. The SRAM enables are held off while scan_mode is 1 or the core is in reset. The eight chains are stitched by the flow, and scan_out reads 0 in the RTL.
