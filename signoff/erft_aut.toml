@@ -41,6 +41,14 @@ modes = ["shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
+# In func the scan ports carry nothing, and the SDC keeps them at the data
+# ports' budget so that no input or output is left without a delay.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
