@@ -54,4 +54,9 @@ function_check: platform
 early_check: $(PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff/early -j $(CI_CORES)
 
-ci: model_check function_check place floorplan_check floorplan_check_cases early_check
+CI_STEPS := model_check function_check place floorplan_check floorplan_check_cases early_check
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+-include signoff/checks.mk
