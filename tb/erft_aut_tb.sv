@@ -11,7 +11,8 @@ module erft_aut_tb;
   localparam int BUFFER_ROWS = 128;
   localparam int SETTLE = 6;            // core edges for a value to cross between the domains
   localparam int ENABLE_SETTLE = 8;     // core edges from an enable change to a request that it allows
-  localparam int MAX_DESCRIPTORS = 64;
+  localparam int ENABLE_REACH = 4;      // first core edge after a CTRL write whose start sees the new enable
+  localparam int MAX_DESCRIPTORS = 512;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -61,6 +62,7 @@ module erft_aut_tb;
   logic [31:0]  axil_rdata;
   logic [1:0]   axil_rresp;
   logic [7:0]   scan_out;
+  logic         scan_mode = 1'b0;
 
   erft_aut dut (
     .clk_core      (clk_core),
@@ -98,7 +100,7 @@ module erft_aut_tb;
     .axil_rdata    (axil_rdata),
     .axil_rresp    (axil_rresp),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (8'd0),
     .scan_out      (scan_out)
   );
@@ -333,6 +335,8 @@ module erft_aut_tb;
   int d_first_out_edge [MAX_DESCRIPTORS];
   int d_last_out_edge [MAX_DESCRIPTORS];
   bit d_steady [MAX_DESCRIPTORS];       // started with no stall and no backlog ahead of it
+  bit d_alone [MAX_DESCRIPTORS];        // first input beat found every earlier beat out
+  int d_tile_edge [MAX_DESCRIPTORS];    // edge of the eighth input beat
   int d_count = 0;                      // valid descriptors accepted
   int started = 0;                      // descriptors whose first request has shown
   int req_ptr = 0;
@@ -353,12 +357,16 @@ module erft_aut_tb;
   int           latency_max = 0;
   int           latency_count = 0;
   int           stress_edge = 0;        // latest edge with a stall or gap from the testbench
+  int           dout_low_edge = 0;      // latest edge with dout_ready low
 
   // RESET TRACKING
   int core_settle = 0;                  // edges since release, up to 2
   int cfg_settle = 0;
   int core_leave_edge = 0;
   int cfg_leave_edge = 0;
+  bit core_scan_release = 1'b0;         // released in scan mode, next core edge not yet seen
+  bit cfg_scan_release = 1'b0;
+  int cfg_scan_edge = -1;               // first clk_cfg edge after a release in scan mode
   bit core_reset_event = 1'b0;
   bit cfg_reset_event = 1'b0;
 
@@ -378,6 +386,8 @@ module erft_aut_tb;
   // REGISTER MODEL
   bit          en_sw = 1'b0;
   int          en_change_edge = 0;
+  int          start_due = -1;          // edge by which a ready head must start after an enable set
+  int          start_due_head = 0;
   bit          err_val [3] = '{default: 1'b0};
   bit          err_unsure [3] = '{default: 1'b0};
   int          err_event_edge [3] = '{default: -1000};
@@ -448,6 +458,29 @@ module erft_aut_tb;
     return !en_sw && edge_number - en_change_edge > ENABLE_SETTLE;
   endfunction
 
+  // A start on an edge puts its first request on din_req_row after that
+  // edge, so it is seen one edge later.
+  function automatic bit start_stopped(input int start_edge);
+    return !en_sw && start_edge >= en_change_edge + ENABLE_REACH;
+  endfunction
+
+  // A head that was free to go well before an enable set must start by the
+  // edge that the set reaches.
+  function automatic bit head_ready();
+    int head;
+    int quiet;
+    head = started;
+    quiet = cycle - SETTLE;
+    if (head >= d_count || !rst_core_n || core_settle < 2 || core_leave_edge > quiet || d_accept_edge[head] > quiet
+        || held_rows > BUFFER_ROWS - 8)
+      return 1'b0;
+    if (head == 0 || d_dead[head - 1])
+      return 1'b1;
+    if (d_req[head - 1] != d_total[head - 1] || d_last_req_edge[head - 1] > quiet)
+      return 1'b0;
+    return d_pass[head] == 0 || (out_ptr >= head && d_last_out_edge[head - 1] <= quiet);
+  endfunction
+
   // 0 records a core event, 2 drops it inside a cfg reset, 1 is the
   // boundary where either is allowed
   function automatic int cfg_zone();
@@ -462,6 +495,7 @@ module erft_aut_tb;
   task automatic flush_core();
     for (int x = out_ptr; x < d_count; x++)
       d_dead[x] = 1'b1;
+    start_due = -1;
     started = d_count;
     req_ptr = d_count;
     in_ptr = d_count;
@@ -503,6 +537,7 @@ module erft_aut_tb;
       cfg_reset_event = 1'b1;
       en_sw = 1'b0;
       en_change_edge = cycle;
+      start_due = -1;
       for (int f = 0; f < 3; f++) begin
         err_val[f] = 1'b0;
         err_unsure[f] = 1'b0;
@@ -519,6 +554,25 @@ module erft_aut_tb;
       prev_r_stall = 1'b0;
       #0.005;
       cfg_reset_checks();
+    end
+  end
+
+  // SCAN MODE RELEASE
+  // scan_mode bypasses the reset synchronizers, so a domain leaves reset at
+  // the release itself and can transfer on the next edge of its clock.
+  always @(posedge rst_core_n) begin
+    if (judge && scan_mode) begin
+      core_settle = 2;
+      core_leave_edge = cycle;
+      core_scan_release = 1'b1;
+    end
+  end
+
+  always @(posedge rst_cfg_n) begin
+    if (judge && scan_mode) begin
+      cfg_settle = 2;
+      cfg_leave_edge = cycle;
+      cfg_scan_release = 1'b1;
     end
   end
 
@@ -578,8 +632,9 @@ module erft_aut_tb;
     if (d_req[req_ptr] == 0 && started == req_ptr) begin
       d_start_edge[req_ptr] = cycle;
       started = started + 1;
-      if (enable_off(cycle))
-        `FAIL(("ERROR cycle %0d: descriptor %0d started with the enable low since edge %0d", cycle, req_ptr, en_change_edge))
+      if (start_stopped(cycle - 1))
+        `FAIL(("ERROR cycle %0d: descriptor %0d started on edge %0d with the enable cleared on edge %0d", cycle,
+            req_ptr, cycle - 1, en_change_edge))
     end
   endtask
 
@@ -621,7 +676,7 @@ module erft_aut_tb;
       return 1'b0;
     p = x - 1;
     return d_accept_edge[x] + 16 < d_last_req_edge[p] && d_steady[p] && stress_edge < d_first_in_edge[p]
-           && en_sw && en_change_edge + ENABLE_SETTLE < d_last_req_edge[p];
+           && en_sw && en_change_edge + ENABLE_REACH <= d_last_req_edge[p];
   endfunction
 
   task automatic expect_tile(input int x, input int number);
@@ -663,6 +718,7 @@ module erft_aut_tb;
     if (j == 0) begin
       d_first_in_edge[x] = cycle;
       d_steady[x] = stress_edge < cycle && in_total - out_total <= LATENCY_LIMIT;
+      d_alone[x] = in_total == out_total;
       if (follows_at_once(x) && cycle != d_last_in_edge[x - 1] + 1)
         `FAIL(("ERROR cycle %0d: descriptor %0d first input beat %0d edges after the last of descriptor %0d", cycle,
             x, cycle - d_last_in_edge[x - 1], x - 1))
@@ -670,6 +726,8 @@ module erft_aut_tb;
     tile[j % 8] = din_data;
     if (j % 8 == 7)
       expect_tile(x, j / 8);
+    if (j == 7)
+      d_tile_edge[x] = cycle;
     d_in[x] = j + 1;
     in_total = in_total + 1;
     if (d_in[x] == d_total[x]) begin
@@ -710,7 +768,12 @@ module erft_aut_tb;
       int latency;
       d_first_out_edge[x] = cycle;
       latency = cycle - d_first_in_edge[x];
-      if (d_steady[x] && stress_edge < d_first_in_edge[x]) begin
+
+      // The limit holds with no earlier tile in the buffer and dout_ready
+      // high throughout. A gap inside the first tile delays it by its own
+      // length, so the first tile must arrive on eight consecutive edges.
+      if ((d_steady[x] && stress_edge < d_first_in_edge[x])
+          || (d_alone[x] && d_tile_edge[x] == d_first_in_edge[x] + 7 && dout_low_edge < d_first_in_edge[x])) begin
         latency_count = latency_count + 1;
         if (latency < latency_min)
           latency_min = latency;
@@ -802,6 +865,8 @@ module erft_aut_tb;
     d_first_out_edge[x] = -1;
     d_last_out_edge[x] = -1;
     d_steady[x] = 1'b0;
+    d_alone[x] = 1'b0;
+    d_tile_edge[x] = -1;
     if (d_pass[x] == 0)
       for (int r = 0; r < d_total[x]; r++)
         stale[16'(d_dst[x] + r)] = x + 1;
@@ -847,10 +912,19 @@ module erft_aut_tb;
     if (addr[7:2] == 6'd0 && en_sw != data[0]) begin
       en_sw = data[0];
       en_change_edge = cycle;
+      start_due = -1;
+      if (en_sw && head_ready()) begin
+        start_due = cycle + ENABLE_REACH;
+        start_due_head = started;
+      end
     end
+    // An error on the clk_cfg edge that opens the write's cycle may go either
+    // way, since the window covers only the two core edges after it.
     if (addr[7:2] == 6'd2)
       for (int f = 0; f < 3; f++)
-        if (data[f] && err_event_edge[f] < cycle - 1) begin
+        if (data[f] && err_event_edge[f] == cycle - 2) begin
+          err_unsure[f] = 1'b1;
+        end else if (data[f] && err_event_edge[f] < cycle - 2) begin
           err_val[f] = 1'b0;
           err_unsure[f] = 1'b0;
           if (err_event_edge[f] >= cycle - SETTLE)
@@ -967,6 +1041,8 @@ module erft_aut_tb;
 
     if (!dout_ready || !din_req_ready || pad_gap != 0 || pad_req_percent < 100 || pad_dout_mode != 0)
       stress_edge = cycle;
+    if (!dout_ready)
+      dout_low_edge = cycle;
 
     // The pipeline behind the tile buffer can hold the columns of one freed
     // slot, so a full buffer and those beats stay within 136 rows.
@@ -978,6 +1054,13 @@ module erft_aut_tb;
 
     if (din_req_valid)
       request_presented();
+    if (start_due >= 0 && started > start_due_head)
+      start_due = -1;
+    if (start_due >= 0 && cycle > start_due) begin
+      `FAIL(("ERROR cycle %0d: descriptor %0d not started by edge %0d, the enable was set on edge %0d", cycle,
+          start_due_head, start_due, start_due - ENABLE_REACH))
+      start_due = -1;
+    end
     if (din_req_valid && din_req_ready)
       request_taken();
     if (din_valid && din_ready)
@@ -1023,6 +1106,17 @@ module erft_aut_tb;
     end
 
     if (judge) begin
+      if (core_scan_release && !core_reset_now) begin
+        if (!cmd_ready || din_req_valid || din_ready || dout_valid)
+          `FAIL(("ERROR cycle %0d: first edge after a core release in scan mode: cmd_ready %0b din_req_valid %0b din_ready %0b dout_valid %0b", cycle,
+              cmd_ready, din_req_valid, din_ready, dout_valid))
+      end
+      if (cfg_edge && cfg_scan_release && !cfg_reset_now) begin
+        cfg_scan_edge = cycle;
+        if (!axil_awready || !axil_wready || !axil_arready || axil_bvalid || axil_rvalid)
+          `FAIL(("ERROR cycle %0d: first clk_cfg edge after a release in scan mode: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b", cycle,
+              axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid))
+      end
       if (core_reset_now)
         core_reset_checks();
       else
@@ -1041,7 +1135,9 @@ module erft_aut_tb;
     prev_req_stall = !core_reset_now && din_req_valid && !din_req_ready;
     prev_req_row = din_req_row;
     core_reset_event = 1'b0;
+    core_scan_release = 1'b0;
     if (cfg_edge) begin
+      cfg_scan_release = 1'b0;
       prev_b_stall = !cfg_reset_now && axil_bvalid && !axil_bready;
       prev_bresp = axil_bresp;
       prev_r_stall = !cfg_reset_now && axil_rvalid && !axil_rready;
@@ -1370,6 +1466,7 @@ module erft_aut_tb;
     int          quiet;
     int          start;
     int          held;
+    int          pair [2];
     logic [15:0] salt;
     bring_up();
     set_enable(1'b1);
@@ -1433,34 +1530,121 @@ module erft_aut_tb;
     pad_req_percent = 100;
     pad_latency = 2;
     run_pair(random_g(), 1, region(1), region(3), region(5), 80000);
+
+    // slow scratchpad, several tiles of requests ahead of their beats
+    for (int k = 0; k < 2; k++) begin
+      pad_latency = k == 0 ? 40 : 150;
+      pad_dout_mode = k == 0 ? 3 : 4;
+      pad_dout_percent = 50;
+      g = random_g();
+      salt = 16'(random_below(65536));
+      fill(salt, region(1), ROWS);
+      pair[0] = submit(make_desc(g, 1, 0, region(1), region(3)));
+      pair[1] = submit(make_desc(g, 1, 1, region(3), region(5)));
+      wait_inputs(pair[0], 2000, 40000);
+      // A tile that had begun to leave keeps its slot, so a full buffer can
+      // hold as few as 121 rows here.
+      pad_dout_mode = 1;
+      tick(400);
+      held = req_total - out_total;
+      if (held < BUFFER_ROWS - 7 || held > BUFFER_ROWS + 8)
+        `FAIL(("ERROR cycle %0d: %0d rows requested with dout_ready low at latency %0d, expected %0d to %0d", cycle,
+            held, pad_latency, BUFFER_ROWS - 7, BUFFER_ROWS + 8))
+      pad_dout_mode = 4;
+      wait_idle(120000);
+      check_automorphism(g, 1, region(1), region(5), salt);
+    end
+    pad_latency = 2;
+    pad_dout_mode = 0;
+
+    // two descriptors in the tile buffer with the output held
+    g = random_g();
+    salt = 16'(random_below(65536));
+    fill(salt, region(3), ROWS);
+    pair[0] = submit(make_desc(random_g(), 1, 0, region(6), region(7)));
+    pair[1] = submit(make_desc(g, 1, 0, region(3), region(4)));
+    void'(submit(make_desc(g, 1, 1, region(4), region(5))));
+    wait_started(pair[1], 20000);
+    pad_dout_mode = 1;
+    tick(200);
+    if (d_out[pair[0]] == d_total[pair[0]] || d_in[pair[1]] == 0)
+      `FAIL(("ERROR cycle %0d: set-up: descriptors %0d and %0d not both in the tile buffer", cycle, pair[0], pair[1]))
+    expect_reg(STATUS, 32'h11);
+    expect_reg(DONE, 32'd11);
+    pad_dout_mode = 0;
+    wait_idle(40000);
+    check_automorphism(g, 1, region(3), region(5), salt);
+
+    // input gaps after a clean first tile
+    pad_dout_mode = 0;
+    g = random_g();
+    salt = 16'(random_below(65536));
+    fill(salt, region(6), ROWS);
+    pair[0] = submit(make_desc(g, 1, 0, region(6), region(0)));
+    pair[1] = submit(make_desc(g, 1, 1, region(0), region(2)));
+    for (int k = 0; k < 2; k++) begin
+      pad_gap = 0;
+      pad_req_percent = 100;
+      wait_inputs(pair[k], 8, 20000);
+      pad_gap = 40;
+      pad_req_percent = 70;
+      while (d_out[pair[k]] == 0)
+        tick();
+      $display("descriptor %0d: first output %0d edges after its first input, gaps from the second tile", pair[k],
+          d_first_out_edge[pair[k]] - d_first_in_edge[pair[k]]);
+      wait_inputs(pair[k], ROWS, 40000);
+    end
+    pad_gap = 0;
+    pad_req_percent = 100;
+    wait_idle(40000);
+    check_automorphism(g, 1, region(6), region(2), salt);
     tick(2 * SETTLE);
-    expect_reg(DONE, 32'd7);
+    expect_reg(DONE, 32'd16);
   endtask
 
   // TEST: DESCRIPTOR ERRORS
   // A core error on either edge of the clk_cfg cycle that clears its flag
   // must survive the clear. The write is placed on edge e and the error on
-  // e + offset.
-  task automatic error_race(input int offset, input int flag);
+  // e + offset. An error on e - 3 or earlier lies inside an earlier clk_cfg
+  // cycle, and the clear must remove it. One on e - 2, the clk_cfg edge that
+  // opens the cycle, may go either way. With preset the flag is already set
+  // by an older error.
+  task automatic error_race(input int offset, input int flag, input bit preset = 1'b0);
     logic [63:0] bad;
+    logic [31:0] data;
     int          e;
+    int          delay;
     case (flag)
       0: bad = make_desc(4, 1, 0, 0, 0);
       1: bad = make_desc(5, 0, 0, 0, 0);
       default: bad = make_desc(5, 1, 0, 0, 0) | (64'd1 << 22);
     endcase
     clear_errors();
+    if (preset) begin
+      void'(submit(bad));
+      tick(2 * SETTLE);
+    end
     tick_cfg();
-    e = cycle + 4;
+    delay = offset < -2 ? 2 : 0;
+    e = cycle + 4 + 2 * delay;
     void'(submit(bad, e + offset));
-    post_write(ERROR, 32'd1 << flag);
+    post_write(ERROR, 32'd1 << flag, 4'h1, delay, delay);
     wait_responses(b_resp_q.size() + 1, 0);
     tick(2);
     if (write_edge != e || last_error_edge != e + offset)
       `FAIL(("ERROR cycle %0d: race set-up: clear on edge %0d and error on %0d, wanted %0d and %0d", cycle,
           write_edge, last_error_edge, e, e + offset))
     tick(2 * SETTLE);
-    expect_reg(ERROR, 32'd1 << flag);
+    if (offset != -2) begin
+      expect_reg(ERROR, offset >= -1 ? 32'd1 << flag : 32'd0);
+    end else begin
+      string kept;
+      axi_read(ERROR, data);
+      kept = data[flag] ? "kept" : "cleared";
+      $display("flag %0d, preset %0b, error on the clk_cfg edge before the clear: %s", flag, preset, kept);
+      if ((data & ~(32'd1 << flag)) != 32'd0)
+        `FAIL(("ERROR cycle %0d: ERROR read %08h after a race on flag %0d alone", cycle, data, flag))
+    end
   endtask
 
   task automatic test_errors();
@@ -1499,9 +1683,12 @@ module erft_aut_tb;
     expect_reg(ERROR, 32'h0);
 
     // set and clear together
-    for (int offset = -1; offset <= 1; offset++)
+    for (int offset = -6; offset <= 1; offset++)
       for (int flag = 0; flag < 3; flag++)
         error_race(offset, flag);
+    for (int offset = -2; offset <= 0; offset++)
+      for (int flag = 0; flag < 3; flag++)
+        error_race(offset, flag, 1'b1);
 
     // error long before the clear
     clear_errors();
@@ -1581,6 +1768,7 @@ module erft_aut_tb;
     // place frees at the first start
     set_enable(1'b1);
     wait_started(x[1], 40);
+    $display("first start on edge %0d after the enable write", d_start_edge[x[1]] - 1 - write_edge);
     tick(8);
     if (d_count != 5 || d_accept_edge[x[5]] > d_start_edge[x[1]] + 3)
       `FAIL(("ERROR cycle %0d: fifth descriptor not accepted once a place was free", cycle))
@@ -1634,6 +1822,53 @@ module erft_aut_tb;
     axi_read(DONE, data);
     check_automorphism(g[0], 1, region(0), region(2), salt[0]);
     check_automorphism(g[2], 1, region(5), region(7), salt[1]);
+
+    // enable cleared four and three edges before a start
+    set_enable(1'b1);
+    x[0] = submit(make_desc(random_g(), 1, 0, region(0), region(1)));
+    for (int lead = ENABLE_REACH; lead >= ENABLE_REACH - 1; lead--)
+      enable_lead(x[0], lead);
+    wait_idle(9000);
+  endtask
+
+  // The descriptor after current is due to start on edge k, that of the last
+  // request of current, and the enable is cleared on edge k - lead. A stall
+  // of one request moves k to the parity of the clk_cfg edges.
+  task automatic enable_lead(inout int current, input int lead);
+    int next;
+    int k;
+    int e;
+    next = submit(make_desc(random_g(), 1, 0, region(2 * lead - 4), region(2 * lead - 3)));
+    wait_requests(current, ROWS - 64, 9000);
+    tick_cfg();
+    k = cycle + ROWS - d_req[current];
+    if ((k - lead - cycle) % 2 != 0) begin
+      pad_req_percent = 0;
+      tick();
+      pad_req_percent = 100;
+      k = k + 1;
+    end
+    e = k - lead;
+    at_edge(e - 4, 0.05);
+    post_write(CTRL, 32'h0);
+    wait_responses(b_resp_q.size() + 1, 0);
+    wait_done(current, 9000);
+    tick(40);
+    if (write_edge != e || d_last_req_edge[current] != k)
+      `FAIL(("ERROR cycle %0d: set-up: enable cleared on edge %0d and last request on %0d, wanted %0d and %0d", cycle,
+          write_edge, d_last_req_edge[current], e, k))
+    if (started > next) begin
+      $display("enable cleared %0d edges before a start: descriptor %0d started on edge %0d", lead, next, d_start_edge[next] - 1);
+      if (lead >= ENABLE_REACH)
+        `FAIL(("ERROR cycle %0d: descriptor %0d started on edge %0d, %0d after the enable was cleared", cycle,
+            next, d_start_edge[next] - 1, d_start_edge[next] - 1 - e))
+    end else begin
+      $display("enable cleared %0d edges before a start: descriptor %0d stayed queued", lead, next);
+      set_enable(1'b1);
+      wait_started(next, 40);
+      $display("descriptor %0d started on edge %0d after the enable write", next, d_start_edge[next] - 1 - write_edge);
+    end
+    current = next;
   endtask
 
   // TEST: REGISTER FILE
@@ -1735,6 +1970,18 @@ module erft_aut_tb;
     expect_reg(DONE, 32'd1);
     axi_write(DONE, 32'h0, 4'hF);
     expect_reg(DONE, 32'd1);
+
+    // every address with every register set
+    axi_write(CTRL, 32'h1);
+    void'(submit(make_desc(2, 0, 0, 0, 0) | (64'd1 << 23)));
+    void'(submit(make_desc(5, 1, 0, region(2), region(3))));
+    void'(submit(make_desc(7, 1, 0, region(4), region(5))));
+    tick(4 * SETTLE);
+    expect_reg(STATUS, 32'h11);
+    for (int a = 0; a < 256; a++)
+      axi_read(8'(a), data);
+    expect_reg(ERROR, 32'h7);
+    wait_idle(20000);
   endtask
 
   // TEST: CORE RESET
@@ -1828,6 +2075,65 @@ module erft_aut_tb;
     end
     x[3] = submit(make_desc(random_g(), 1, 0, region(6), region(7)));
     tick(2000);
+
+    // minimum length on each edge after a start, then a fresh descriptor,
+    // at once or after a pause, whose first 64 output beats are checked
+    for (int step = 0; step < 128; step++) begin
+      int first;
+      int next;
+      wait_idle(20000);
+      first = submit(make_desc(random_g(), 1, step % 2, region(0), region(2)));
+      wait_started(first, 40);
+      tick(step / 8);
+      pulse_core_reset(4, random_offset_ps());
+      tick((step / 4) % 2 == 0 ? 3 : 24);
+      next = submit(make_desc(random_g(), 1, (step / 2) % 2, region(4), region(6)));
+      while (d_count <= next || d_out[next] < 64)
+        tick();
+      pulse_core_reset(4, random_offset_ps());
+      tick(3);
+    end
+
+    // minimum length while the first rows of a start are still on their way
+    for (int step = 0; step < 32; step++) begin
+      int first;
+      int next;
+      wait_idle(20000);
+      pad_latency = 40;
+      first = submit(make_desc(random_g(), 1, step % 2, region(0), region(2)));
+      wait_started(first, 40);
+      tick((step / 4) % 4 == 3 ? 20 : 3 * ((step / 4) % 4));
+      pulse_core_reset(4, random_offset_ps());
+      pad_latency = 2;
+      tick(step < 16 ? 3 : 24);
+      next = submit(make_desc(random_g(), 1, (step / 2) % 2, region(4), region(6)));
+      while (d_count <= next || d_out[next] < 64)
+        tick();
+      pulse_core_reset(4, random_offset_ps());
+      tick(3);
+    end
+
+    // minimum length inside a tile, then a full buffer
+    for (int phase = 1; phase < 8; phase++) begin
+      int first;
+      int next;
+      wait_idle(20000);
+      first = submit(make_desc(random_g(), 1, phase % 2, region(0), region(2)));
+      wait_inputs(first, 8 * (phase + random_below(40)) + phase, 9000);
+      core_reset_now(4);
+      tick(3);
+      pad_dout_mode = 1;
+      next = submit(make_desc(random_g(), 1, (phase / 2) % 2, region(4), region(6)));
+      wait_started(next, 40);
+      tick(300);
+      if (req_total - out_total < BUFFER_ROWS)
+        `FAIL(("ERROR cycle %0d: %0d rows requested with dout_ready low after a reset inside a tile", cycle, req_total - out_total))
+      pad_dout_mode = 0;
+      while (d_out[next] < 512)
+        tick();
+      pulse_core_reset(4, random_offset_ps());
+      tick(3);
+    end
 
     // full tile buffer, then idle
     pad_dout_mode = 1;
@@ -2079,6 +2385,91 @@ module erft_aut_tb;
     end
   endtask
 
+  // SCAN MODE RESETS
+  // No descriptor may start while scan_mode is 1, because the SRAM enables are
+  // held off, so the enable stays low and commands only queue.
+  task automatic scan_resets(output int held);
+    int          x [2];
+    int          reads;
+    int          writes;
+    int          accept_edge;
+    int          assert_edge;
+    logic [31:0] data;
+    wait_idle(20000);
+    set_enable(1'b0);
+    tick(SETTLE);
+    scan_mode = 1'b1;
+    tick(8);
+    expect_reg(CTRL, 32'h0);
+
+    // core reset alone
+    @(posedge clk_core);
+    #(random_offset_ps() / 1000.0);
+    rst_core_n = 1'b0;
+    x[0] = submit(make_desc(random_g(), 1, 0, region(0), region(1)));
+    tick(SETTLE);
+    expect_reg(CTRL, 32'h0);
+    axi_read(STATUS, data);
+    if (rst_core_n || data !== 32'h2)
+      `FAIL(("ERROR cycle %0d: STATUS read %08h in a core reset in scan mode, expected 00000002", cycle, data))
+    @(posedge clk_core);
+    #(random_offset_ps() / 1000.0);
+    rst_core_n = 1'b1;
+    tick(2);
+    if (d_count <= x[0] || d_accept_edge[x[0]] != core_leave_edge + 1)
+      `FAIL(("ERROR cycle %0d: held command not accepted on the first edge after a release in scan mode, released after edge %0d", cycle,
+          core_leave_edge))
+
+    // cfg reset alone, a read response waiting
+    r_hold = -1;
+    post_read(DONE);
+    while (!axil_rvalid)
+      tick();
+    tick(2);
+    @(posedge clk_core);
+    #(random_offset_ps() / 1000.0);
+    rst_cfg_n = 1'b0;
+    assert_edge = cycle;
+    x[1] = submit(make_desc(random_g(), 1, 0, region(2), region(3)));
+    tick(12);
+    accept_edge = d_count > x[1] ? d_accept_edge[x[1]] : -1;
+    if (accept_edge <= assert_edge)
+      `FAIL(("ERROR cycle %0d: command not accepted in a cfg reset in scan mode", cycle))
+    r_hold = 0;
+    @(posedge clk_core);
+    #(random_offset_ps() / 1000.0);
+    rst_cfg_n = 1'b1;
+    reads = r_data_q.size() + 1;
+    writes = b_resp_q.size() + 1;
+    post_read(CTRL);
+    post_write(CTRL, 32'h0);
+    wait_responses(writes, reads);
+    if (last_ar_edge != cfg_scan_edge + 2 || write_edge != cfg_scan_edge + 2)
+      `FAIL(("ERROR cycle %0d: accesses after a release in scan mode taken on edges %0d and %0d, expected %0d", cycle,
+          last_ar_edge, write_edge, cfg_scan_edge + 2))
+    expect_reg(STATUS, 32'h21);
+
+    // both resets, scan mode left under them
+    @(posedge clk_core);
+    #(random_offset_ps() / 1000.0);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    #(4 * period_ns);
+    scan_mode = 1'b0;
+    held = submit(make_desc(random_g(), 1, 0, region(3), region(4)));
+    #(8 * period_ns);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    reads = r_data_q.size() + 1;
+    post_read(CTRL);
+    wait_responses(0, reads);
+    if (d_count <= held || d_accept_edge[held] != core_leave_edge + 1)
+      `FAIL(("ERROR cycle %0d: held command not accepted on the first edge after the core reset", cycle))
+    if (last_ar_edge != cfg_leave_edge + 2)
+      `FAIL(("ERROR cycle %0d: read after the reset taken on edge %0d, the first edge out of reset is %0d", cycle,
+          last_ar_edge, cfg_leave_edge + 2))
+  endtask
+
   // TEST: BOTH RESETS
   task automatic test_reset_both();
     int x [3];
@@ -2149,10 +2540,13 @@ module erft_aut_tb;
         expect_reg(ERROR, 32'h0);
       end
 
+    scan_resets(x[2]);
     set_enable(1'b1);
     run_pair(random_g(), 1, region(6), region(7), region(0), 40000);
+    if (d_out[x[2]] != d_total[x[2]])
+      `FAIL(("ERROR cycle %0d: command held through the scan exit not completed", cycle))
     tick(2 * SETTLE);
-    expect_reg(DONE, 32'd2);
+    expect_reg(DONE, 32'd3);
   endtask
 
   // TEST: RANDOM MIX
@@ -2280,12 +2674,12 @@ module erft_aut_tb;
     case (test)
       "workload":    max_cycles = 40000;
       "elements":    max_cycles = 120000;
-      "stalls":      max_cycles = 300000;
+      "stalls":      max_cycles = 400000;
       "errors":      max_cycles = 60000;
       "limbs7":      max_cycles = 220000;
-      "queue":       max_cycles = 80000;
-      "axi":         max_cycles = 30000;
-      "reset_core":  max_cycles = 150000;
+      "queue":       max_cycles = 100000;
+      "axi":         max_cycles = 40000;
+      "reset_core":  max_cycles = 200000;
       "reset_cfg":   max_cycles = 100000;
       "reset_both":  max_cycles = 60000;
       "random":      max_cycles = 140000;
