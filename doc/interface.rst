@@ -208,7 +208,7 @@ The register file is an AXI4-Lite slave on clk_cfg with one outstanding access e
 Requests that meet
 ------------------
 
-- An error that is set in the clk_cfg cycle in which software clears that flag stays set. That cycle ends at the clk_cfg edge that performs the write, and the rule holds for a core error on either of its two clk_core edges, the one at the write and the one before it.
+- An error that is set in the clk_cfg cycle in which software clears that flag stays set. That cycle runs from the clk_cfg edge before the write to the clk_cfg edge that performs it. With the write at clk_core edge e, an error raised on edge e-2, e-1 or e stays set, and one raised on edge e-3 or earlier is cleared.
 - A read and a write of one register performed on one edge: the read returns the value before the write.
 - A command presented while the queue is full waits with cmd_valid high until cmd_ready rises.
 - A descriptor at the head of the queue as the enable is cleared either starts or stays queued (see Descriptor).
