@@ -918,13 +918,11 @@ module erft_aut_tb;
         start_due_head = started;
       end
     end
-    // An error on the clk_cfg edge that opens the write's cycle may go either
-    // way, since the window covers only the two core edges after it.
+    // An error on the clk_cfg edge that opens the write's cycle, or on either
+    // core edge after it, survives the clear.
     if (addr[7:2] == 6'd2)
       for (int f = 0; f < 3; f++)
-        if (data[f] && err_event_edge[f] == cycle - 2) begin
-          err_unsure[f] = 1'b1;
-        end else if (data[f] && err_event_edge[f] < cycle - 2) begin
+        if (data[f] && err_event_edge[f] < cycle - 2) begin
           err_val[f] = 1'b0;
           err_unsure[f] = 1'b0;
           if (err_event_edge[f] >= cycle - SETTLE)
@@ -1607,11 +1605,10 @@ module erft_aut_tb;
   // must survive the clear. The write is placed on edge e and the error on
   // e + offset. An error on e - 3 or earlier lies inside an earlier clk_cfg
   // cycle, and the clear must remove it. One on e - 2, the clk_cfg edge that
-  // opens the cycle, may go either way. With preset the flag is already set
-  // by an older error.
+  // opens the cycle, survives too. With preset the flag is already set by an
+  // older error.
   task automatic error_race(input int offset, input int flag, input bit preset = 1'b0);
     logic [63:0] bad;
-    logic [31:0] data;
     int          e;
     int          delay;
     case (flag)
@@ -1635,16 +1632,7 @@ module erft_aut_tb;
       `FAIL(("ERROR cycle %0d: race set-up: clear on edge %0d and error on %0d, wanted %0d and %0d", cycle,
           write_edge, last_error_edge, e, e + offset))
     tick(2 * SETTLE);
-    if (offset != -2) begin
-      expect_reg(ERROR, offset >= -1 ? 32'd1 << flag : 32'd0);
-    end else begin
-      string kept;
-      axi_read(ERROR, data);
-      kept = data[flag] ? "kept" : "cleared";
-      $display("flag %0d, preset %0b, error on the clk_cfg edge before the clear: %s", flag, preset, kept);
-      if ((data & ~(32'd1 << flag)) != 32'd0)
-        `FAIL(("ERROR cycle %0d: ERROR read %08h after a race on flag %0d alone", cycle, data, flag))
-    end
+    expect_reg(ERROR, offset >= -2 ? 32'd1 << flag : 32'd0);
   endtask
 
   task automatic test_errors();
