@@ -1,4 +1,4 @@
-include = "signoff/erft_aut.limits.toml"
+include = ["signoff/erft_aut.limits.toml", "signoff/erft_aut.power.toml"]
 design = "design.json"
 
 [files]
@@ -61,3 +61,10 @@ sdc = ["constraints/erft_aut_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/erft_aut_shift.sdc"]
+
+# AXI4-Lite address bits 1:0 select no register, and only byte 0 of a write
+# holds register bits, so these inputs reach nothing.
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]", "axil_wdata[3]", "axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "address bits 1:0, byte strobes 3:1 and write data 31:3 carry no register bit"
