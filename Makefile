@@ -54,7 +54,8 @@ function_check: platform
 early_check: $(PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff/early -j $(CI_CORES)
 
-CI_STEPS := model_check function_check place floorplan_check floorplan_check_cases early_check
+CI_STEPS := model_check function_check place floorplan_check floorplan_check_cases stage_check_cases \
+	scan_shift xprop design_figures checks_cases early_check
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

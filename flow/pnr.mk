@@ -7,9 +7,19 @@ endif
 FLOORPLAN_ODB := $(WORK_HOME)/floorplan/floorplan.odb
 PDN_ODB := $(WORK_HOME)/pdn/pdn.odb
 PLACE_ODB := $(WORK_HOME)/place/place.odb
+CTS_ODB := $(WORK_HOME)/cts/cts.odb
+GRT_ODB := $(WORK_HOME)/grt/grt.odb
+ROUTED_DEF := $(WORK_HOME)/route/route.def
+ROUTE_TECH_LEF := $(WORK_HOME)/route/tech_route.lef
+FINAL_ODB := $(WORK_HOME)/final/final.odb
+FINAL_GDS := $(WORK_HOME)/final/final.gds
 PNR_UTIL := flow/scripts/pnr_util.tcl
 PNR_PYTHON := $(or $(PYTHON_EXE),python3)
 OPENROAD_RUN := timeout 3600 openroad -no_init -no_splash -exit
+
+# The fast corner takes the platform's BC libraries, which carry two dates for some families.
+# The SRAM has one typical view, read at both corners.
+FAST_LIB_FAMILIES := AO@211120 INVBUF@220122 OA@211120 SIMPLE@211120 SEQ@220123
 
 # Each stage's script gets its settings in the environment.
 PNR_ENV = \
@@ -20,16 +30,26 @@ PNR_ENV = \
 	SLOW_LIBS="$(foreach vt,$(PNR_VT),$(foreach family,AO INVBUF OA SEQ SIMPLE, \
 		$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
 		$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
+	FAST_LIBS="$(foreach vt,$(PNR_VT),$(foreach family,$(FAST_LIB_FAMILIES), \
+		$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst @,_$(vt)_FF_nldm_,$(family)).lib*))) \
+		$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
 	TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
 	RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	FUNC_SDC=constraints/erft_aut_func.sdc \
+	SHIFT_SDC=constraints/erft_aut_shift.sdc \
 	SRAM_MASTER=fakeregfile_128x64 \
+	MACRO_ORIENTATIONS="R0 MY" \
 	TOP_LAYER=M7 \
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
 	PDN_ODB=$(PDN_ODB) \
 	PLACE_ODB=$(PLACE_ODB) \
-	$(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS)
+	CTS_ODB=$(CTS_ODB) \
+	GRT_ODB=$(GRT_ODB) \
+	ROUTED_DEF=$(ROUTED_DEF) \
+	ROUTE_TECH_LEF=$(ROUTE_TECH_LEF) \
+	FINAL_ODB=$(FINAL_ODB) \
+	$(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS)
 
 # FLOORPLAN
 # The SRAM halo is 20 sites by 2 rows. A channel holds one scan flop per SRAM signal pin and five
@@ -84,18 +104,130 @@ $(PDN_ODB): $(FLOORPLAN_ODB) flow/scripts/pdn.tcl $(PNR_UTIL)
 # PLACEMENT
 PLACE_SETTINGS = \
 	PLACE_DENSITY=0.62 \
+	TIE_HIGH=TIEHIx1_ASAP7_75t_L/H \
+	TIE_LOW=TIELOx1_ASAP7_75t_L/L \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: place
 place: $(PLACE_ODB)
 
-$(PLACE_ODB): $(PDN_ODB) flow/scripts/place.tcl $(PNR_UTIL) constraints/erft_aut_func.sdc
+$(PLACE_ODB): $(PDN_ODB) flow/scripts/place.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
 	@echo "openroad flow/scripts/place.tcl > $(@D)/place.log"
 	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/place.tcl > $(@D)/place.log 2>&1 \
 		|| { tail -40 $(@D)/place.log; rm -f $@; exit 1; }
 	grep -E '^(scan flops|chain|Design area|placed cells|worst slack|tns)' $(@D)/place.log
 	$(MAKE) --no-print-directory layout_image DATABASE=$@ IMAGE=$(@D)/place.png
+
+# CLOCK TREE
+# A delay buffer adds about 28 ps at the slow corner. The SRAM clocks lead by 105 ps at the slow
+# corner so that at least 50 ps remain at the fast one.
+CTS_SETTINGS = \
+	CLOCK_WIRE_LAYER=M5 \
+	CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+	CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
+	CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
+	CLOCK_DELAY_STEP=28 \
+	CLOCK_TARGET_QUANTILE=0.9 \
+	CLOCK_SRAM_ADVANCE=105 \
+	CLOCK_SRAM_LATE=5 \
+	CLOCK_SRAM_EARLY=25 \
+	CLOCK_SRAM_BUFFER=BUFx8_ASAP7_75t_L \
+	CLOCK_GATE_BUFFER=BUFx8_ASAP7_75t_L \
+	CLOCK_MAX_SLEW=50 \
+	CLOCK_HANG_RADIUS=30 \
+	PORT_REGISTER_OFFSET=30 \
+	SETUP_MARGIN=5 \
+	HOLD_MARGIN=5 \
+	HOLD_DELAY_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L"
+
+.PHONY: cts
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(PLACE_ODB) flow/scripts/cts.tcl $(PNR_UTIL)
+	mkdir -p $(@D)
+	@echo "openroad flow/scripts/cts.tcl > $(@D)/cts.log"
+	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/cts.tcl > $(@D)/cts.log 2>&1 \
+		|| { tail -40 $(@D)/cts.log; rm -f $@; exit 1; }
+	grep -E '^(slow clock|balance|delay buffers|sram clock lead|clk_cfg trim|latency|port registers|clock slew|clock tree cells|cells from|setup|hold|cts stage)' $(@D)/cts.log
+	$(MAKE) --no-print-directory layout_image DATABASE=$@ IMAGE=$(@D)/cts.png
+
+# GLOBAL ROUTE
+# At the platform's 0.25 on every layer, M2 and M3 carried 33 and 35% of their capacity and M4 to
+# M7 6 to 21%, and the detailed router's first pass left 12,500 markers, nearly all on M2 and M3.
+# Their adjustments rise to move demand up, while M4 to M7 keep 0.25 for the buses over the
+# SRAM field. The stage runs in an offscreen GUI session, which alone fills the routing heat map.
+GRT_SETTINGS = \
+	SIGNAL_LAYERS=M2-M7 \
+	CLOCK_LAYERS=M4-M7 \
+	LAYER_ADJUSTMENTS="M2 0.5 M3 0.4 M4-M7 0.25" \
+	FIELD_LAYER=M6 \
+	GRT_SETUP_LOSS=20 \
+	GRT_HOLD_LOSS=5
+OPENROAD_GUI_RUN := QT_QPA_PLATFORM=offscreen timeout 3600 openroad -gui -no_init -no_splash -exit
+
+.PHONY: grt
+grt: $(GRT_ODB)
+
+$(GRT_ODB): $(CTS_ODB) flow/scripts/grt.tcl $(PNR_UTIL)
+	mkdir -p $(@D)
+	@echo "openroad flow/scripts/grt.tcl > $(@D)/grt.log"
+	@$(PNR_ENV) $(OPENROAD_GUI_RUN) flow/scripts/grt.tcl > $(@D)/grt.log 2>&1 \
+		|| { tail -40 $(@D)/grt.log; rm -f $@; exit 1; }
+	grep -E '^(antenna|setup|hold|cells from|global route)' $(@D)/grt.log
+	cat $(@D)/overflow.txt
+
+# DETAILED ROUTE AND FILL
+# Fillers come in every threshold voltage used, since a row gap takes its neighbours' implant.
+ROUTE_SETTINGS = \
+	ROUTE_THREADS=8 \
+	FILL_CELLS="$(foreach vt,$(PNR_VT),FILLERxp5_ASAP7_75t_$(vt:%VT=%) FILLER_ASAP7_75t_$(vt:%VT=%))" \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+# The router gets a run-time copy of the technology without V9 and Pad, which stand on M7 once
+# M8 and M9 are gone and crash its track assignment. The routed DEF is read back into the
+# platform's technology for the final database.
+$(ROUTE_TECH_LEF): $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	mkdir -p $(@D)
+	awk '/^LAYER (V9|Pad)$$/ { skip = 1 } !skip { print } skip && /^END (V9|Pad)$$/ { skip = 0 }' $< > $@
+	! grep -Eq '^LAYER (V9|Pad)$$|^LAYER (M8|M9|V7|V8)$$' $@ || { rm -f $@; exit 1; }
+	grep -Eq '^LAYER M7$$' $@ || { rm -f $@; exit 1; }
+
+.PHONY: route
+route: $(FINAL_ODB)
+
+$(ROUTED_DEF): $(GRT_ODB) $(ROUTE_TECH_LEF) flow/scripts/route.tcl $(PNR_UTIL)
+	mkdir -p $(@D)
+	@echo "openroad flow/scripts/route.tcl > $(@D)/route.log"
+	@$(PNR_ENV) timeout 7200 openroad -no_init -no_splash -exit flow/scripts/route.tcl > $(@D)/route.log 2>&1 \
+		|| { tail -40 $(@D)/route.log; rm -f $@; exit 1; }
+	grep -E '^detailed route' $(@D)/route.log
+
+$(FINAL_ODB): $(ROUTED_DEF) flow/scripts/final.tcl $(PNR_UTIL)
+	mkdir -p $(@D)
+	@echo "openroad flow/scripts/final.tcl > $(@D)/final.log"
+	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/final.tcl > $(@D)/final.log 2>&1 \
+		|| { tail -40 $(@D)/final.log; rm -f $@; exit 1; }
+	grep -E '^(wire length|setup|hold)' $(@D)/final.log
+	$(MAKE) --no-print-directory layout_image DATABASE=$@ IMAGE=$(@D)/final.png
+
+# GDS
+# The SRAM has no layout in the kit and stays an empty cell, as the platform allows for its
+# placeholder memories.
+GDS_CELLS := $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_ODB) flow/scripts/gds.py
+	$(PNR_PYTHON) flow/scripts/gds.py $(basename $<).def $@ --top erft_aut \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+			$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
+			$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef)) \
+		$(foreach gds,$(GDS_CELLS),--cells $(gds)) \
+		--allow-empty 'fakeregfile_128x64$$' > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
+	cat $(@D)/gds.log
 
 # PICTURES
 .PHONY: layout_image
@@ -136,4 +268,43 @@ floorplan_check_cases: $(PLACE_ODB)
 		fi; \
 		grep -F "$$expected" $$log || { echo "$$name: no '$$expected' in $$log"; tail -20 $$log; exit 1; }; \
 		echo "$$name: failed as it must"; \
+	done
+
+# STAGE GUARDS
+# Each case gives one stage a bad input, either an SDC of its own (tests/cases/NAME.sdc) or a
+# database that tests/cases/NAME.tcl spoils from the stage's good input. The stage must stop
+# with the given message.
+GUARD_DIR := $(CHECK_DIR)/guards
+GUARD_CASES := \
+	place_sdc_unmatched:place:"queries in tests/cases/place_sdc_unmatched.sdc match nothing" \
+	place_unconstrained_output:place:"1 unconstrained endpoints: dout_valid" \
+	place_sram_overlap:place:"1 macro faults: u_tile_buffer.g_bank\\[1\\].u_bank.u_macro overlaps" \
+	pdn_cell_off_rails:pdn:"Check connectivity failed on VDD"
+
+.PHONY: stage_check_cases
+stage_check_cases: $(FLOORPLAN_ODB) $(PDN_ODB)
+	@for entry in $(GUARD_CASES); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; stage=$${rest%%:*}; expected=$${rest#*:}; \
+		work=$(GUARD_DIR)/$$name; rm -rf $$work; mkdir -p $$work; \
+		case $$stage in \
+			pdn) input=FLOORPLAN_ODB; good=$(FLOORPLAN_ODB); \
+				outputs="PDN_ODB=$$work/pdn.odb BUMPS_CSV=$$work/bumps.csv";; \
+			place) input=PDN_ODB; good=$(PDN_ODB); outputs="PLACE_ODB=$$work/place.odb";; \
+			*) echo "$$name: no stage $$stage"; exit 1;; \
+		esac; \
+		overrides="$$input=$$good"; \
+		if [ -f tests/cases/$$name.sdc ]; then \
+			overrides="$$overrides FUNC_SDC=tests/cases/$$name.sdc"; \
+		elif [ -f tests/cases/$$name.tcl ]; then \
+			env $(PNR_ENV) GOOD_ODB=$$good CHECK_ODB=$$work/input.odb $(OPENROAD_RUN) tests/cases/$$name.tcl \
+				> $$work/case.log 2>&1 || { cat $$work/case.log; exit 1; }; \
+			overrides="$$input=$$work/input.odb"; \
+		else \
+			echo "$$name: no tests/cases/$$name.sdc or .tcl"; exit 1; \
+		fi; \
+		if env $(PNR_ENV) $$overrides $$outputs $(OPENROAD_RUN) flow/scripts/$$stage.tcl > $$work/$$stage.log 2>&1; then \
+			echo "$$name: $$stage passed a bad input"; exit 1; \
+		fi; \
+		grep -F "$$expected" $$work/$$stage.log || { echo "$$name: no '$$expected' in $$work/$$stage.log"; tail -20 $$work/$$stage.log; exit 1; }; \
+		echo "$$name: $$stage failed as it must"; \
 	done

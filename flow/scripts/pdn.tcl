@@ -12,6 +12,7 @@ proc lattice {origin pitch length} {
 
 read_db $::env(FLOORPLAN_ODB)
 set block [ord::get_db_block]
+check_macros $block $::env(MACRO_ORIENTATIONS)
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -47,10 +48,7 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
-
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
-}
+check_supplies $block -floorplanning
 
 # BUMPS
 # Each rail's bumps stand on a square lattice, the VSS lattice shifted by BUMP_RAIL_SHIFT in x and y.

@@ -5,13 +5,17 @@ read_db $::env(PDN_ODB)
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
-read_sdc $::env(FUNC_SDC)
+read_sdc_checked $::env(FUNC_SDC)
 source $::env(RC_TCL)
 
 # Scan flops may be resized here, so SDF cells come off the synthesis dont-use list.
 set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE_CELLS) SDF*]
 
 set block [ord::get_db_block]
+
+# INPUT CHECKS
+check_macros $block $::env(MACRO_ORIENTATIONS)
+check_constrained_endpoints
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
@@ -174,9 +178,17 @@ foreach group $groups pair $pairs {
 }
 
 # REPAIR
+# Functional mode holds scan_en and scan_mode constant, and repair leaves constant nets alone, so
+# scan_en would stay one net of 5,178 pins. Their case analysis is lifted for the repair of
+# drive and load, since the tester switches both. Synthesis merged the tie cells, one TIEHI for
+# the SRAMs' 512 write-mask pins, so every tie load gets its own.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports
 repair_design
+repair_tie_fanout -separation 1 $::env(TIE_HIGH)
+repair_tie_fanout -separation 1 $::env(TIE_LOW)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 global_connect
 
@@ -184,6 +196,8 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_supplies $block
+check_constrained_endpoints
 
 # REPORTS
 file mkdir [file dirname $::env(PLACE_ODB)]
@@ -236,3 +250,9 @@ close $table
 
 write_db $::env(PLACE_ODB)
 write_def [file rootname $::env(PLACE_ODB)].def
+
+# SHIFT CONSTRAINTS
+# The shift SDC is read last, over the func constraints that it redefines, so that a query of its
+# own that matches nothing also stops the flow. Its endpoints are not checked, since OpenSTA passes
+# no clock through a clock gate whose SE is held at 1 and leaves the gated registers untimed.
+read_sdc_checked $::env(SHIFT_SDC)

@@ -70,3 +70,158 @@ proc source_port {iterm} {
   }
   return ""
 }
+
+# STAGE GUARDS
+# Reads an SDC and stops if any of its object queries matched nothing.
+proc read_sdc_checked {file} {
+  utl::teeStringBegin
+  set status [catch {read_sdc $file} message]
+  set log [utl::teeStringEnd]
+  if {$status} {
+    error $message
+  }
+  set misses [lsearch -all -inline -regexp [split $log \n] {not found|no valid objects}]
+  if {[llength $misses] > 0} {
+    error "[llength $misses] queries in $file match nothing, first: [lindex $misses 0]"
+  }
+}
+
+# A pin driven by a cell without inputs, a tie cell that the timer's constants may not know yet
+proc tied {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {![$driver isOutputSignal]} continue
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
+# check_setup counts every endpoint as constrained once a set_max_delay has only a -from, as the
+# reset bounds do, so endpoints are read one by one. A pin held constant or carrying a clock is
+# no data endpoint.
+proc check_constrained_endpoints {} {
+  set unconstrained {}
+  set constrained 0
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      incr constrained
+      continue
+    }
+    if {[sta::pin_sim_logic_value $pin] != "X" || [tied $pin]} continue
+    if {[llength [get_property $pin clocks]] > 0} continue
+    lappend unconstrained [get_full_name $pin]
+  }
+  if {[llength $unconstrained] > 0} {
+    set unconstrained [lsort -dictionary $unconstrained]
+    error "[llength $unconstrained] unconstrained endpoints: [join [lrange $unconstrained 0 9] { }]"
+  }
+  puts "constrained endpoints: $constrained"
+}
+
+# Every macro is fixed in an allowed orientation, inside the core, on the site and row grid, and
+# clear of every other macro.
+proc check_macros {block orientations} {
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site_w [[$row getSite] getWidth]
+  set row_h [[$row getSite] getHeight]
+  set faults {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$inst getOrient] ni $orientations} {
+      lappend faults "$name has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name reaches outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_w != 0 || ([$box yMin] - [$core yMin]) % $row_h != 0} {
+      lappend faults "$name is off the site and row grid at ([to_um [$box xMin]], [to_um [$box yMin]])"
+    }
+  }
+  foreach first $macros {
+    set a [$first getBBox]
+    foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend faults "[$first getName] overlaps [$second getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] macro faults: [join $faults {; }]"
+  }
+  puts "macros: [llength $macros] fixed and legal"
+}
+
+# Every supply pin sits on a net of its own kind, and every supply net reaches all its pins
+# through the grid.
+proc check_supplies {block args} {
+  set faults {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] != $type} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] supply pins off their supply net, first: [lrange $faults 0 9]"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    check_power_grid -net [$net getName] {*}$args
+  }
+}
+
+# TIMING AT TWO CORNERS
+# The SRAM's one typical view serves both corners.
+proc read_corners {} {
+  define_corners SS FF
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner SS $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner FF $lib
+  }
+}
+
+# Worst and total slack and the failing endpoints, by their pin, for setup and hold at each corner
+proc timing_report {} {
+  foreach scene {SS FF} {
+    foreach {side label} {max setup min hold} {
+      set paths [find_timing_paths -scenes $scene -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+      set total 0.0
+      set kinds [dict create]
+      foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
+        set end [get_full_name [get_property $path endpoint]]
+        dict incr kinds [expr {[string first / $end] < 0 ? "port" : [regsub {\[[0-9]+\]$} [file tail $end] {}]}]
+      }
+      if {[dict size $kinds] > 0} {
+        puts "$label $scene failing endpoints by pin: $kinds"
+      }
+      set worst [get_property [lindex [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 -sort_by_slack] 0] slack]
+      puts [format "%s %s: worst %.1f ps, total %.1f ps, %d failing endpoints" $label $scene $worst $total [llength $paths]]
+    }
+  }
+}
+

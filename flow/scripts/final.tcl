@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] pnr_util.tcl]
+set_thread_count $::env(NUM_CORES)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(ROUTED_DEF)
+read_corners
+set ::clock_tree_built 1
+read_sdc_checked $::env(FUNC_SDC)
+source $::env(RC_TCL)
+set block [ord::get_db_block]
+set final_dir [file dirname $::env(FINAL_ODB)]
+file mkdir $final_dir
+
+check_placement -verbose
+check_supplies $block
+
+# WIRE LENGTH
+set length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL"} continue
+  incr length [[$net getWire] getLength]
+}
+puts [format "wire length: %.0f um" [to_um $length]]
+
+# DATABASE
+# Both are written before extraction, which drops the router's patches.
+write_db $::env(FINAL_ODB)
+write_def [file rootname $::env(FINAL_ODB)].def
+
+# TIMING AFTER EXTRACTION
+# The platform's rules hold one corner, so both corners read the same parasitics.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $final_dir/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $final_dir/final.spef
+}
+timing_report
+foreach scene {SS FF} {
+  report_checks -scenes $scene -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > $final_dir/setup_$scene.rpt
+  report_checks -scenes $scene -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > $final_dir/hold_$scene.rpt
+}
