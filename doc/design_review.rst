@@ -63,22 +63,22 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - The SRAMs' typical-only hold is 50 ps at every corner, but a clock advance built at SS shrinks to about 0.58 of itself at FF. An advance of 50 ps at SS leaves -2 to -7 ps of hold at FF on 640 SRAM input pins.
      - medium
      - The advance is at least 50 ps at FF (about 85 ps at SS), taken from the write, address and enable paths, which keep about 700 ps at SS.
-     - signoff hold at FF on the SRAM inputs in the full sign-off run, and the count of hold delay cells in its run record
+     - clock-tree stage, run 003 (SRAM clock lead 111 ps at SS and 65 ps at FF, 1,606 hold buffers), then signoff hold at FF on the SRAM inputs in the full sign-off run
    * - R11
      - Only M6 runs east to west over the SRAMs. The east pairs' write data and the west pairs' capture outputs put about 256 wires over each SRAM, more than 80% of M6's routable tracks there.
      - medium
      - A gap of at least 8 um between the SRAM rows, and each lane's buses routed at the height of its lane through the strips, the gap or over the macros, with a track count for each route in the plan.
-     - global route congestion map and overflow by layer over the SRAM field, in the full run
+     - global-route stage, run 004 (no overflow on any layer, M6 at 75.0% of capacity over the SRAMs, congestion map in runs/excerpts)
    * - R12
      - One ICGx1 driving a 64-flop lane group (about 40 fF) gives 170 to 340 ps of clock slew at TT, against ASAP7's 60 ps at the clock pins.
      - low
      - The tree is built below each gate.
-     - signoff clocks in the full sign-off run (clock-pin slew at TT)
+     - clock-tree stage, run 003 (worst clock-pin slew 52 ps at SS), then signoff clocks in the full sign-off run (clock-pin slew at TT)
    * - R13
      - Route-bit copies for each lane pair drive 128 selects at the levels that pair lanes 1 apart, not the 32 to 64 assumed.
      - low
      - One copy per output lane of each switch, placed beside the switch.
-     - placement stage run, timing of the route-bit nets
+     - placement stage, run 002 (no path from a route-bit copy among the 60 worst paths reported at SS)
    * - S1
      - A single limb with g = N-1: pass 1's last tile (c = 1023) writes intermediate rows 0 to 7. Pass 2 starts right after pass 1's last request and asks for intermediate row 0 about ten cycles before the beat that writes it leaves the unit, so it reads stale data.
      - high

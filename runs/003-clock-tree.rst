@@ -28,34 +28,21 @@ The fix, in flow/scripts/cts.tcl:
 - The SRAM wclk pins and the eight read gates taken off before the tree and hung on trunk nets about 105 ps ahead of their earliest driving register, then trimmed (R10).
 - clk_cfg trimmed to clk_core's mean at SS.
 
-Hold repair with BUFx2 alone needed 4,648 buffers at a 10 ps margin. With a 5 ps margin and the HB delay cells allowed for hold only, 1,606. Before repair the misses were on input ports (512 din_data, 144 cmd_desc, AXI4-Lite) and on SI pins, since the early and late derates on about 340 ps of tree fall on each input's hold against the mean-arrival reference.
+Hold repair with BUFx2 alone needed 4,648 buffers at a 10 ps margin in a trial. With a 5 ps margin and the HB delay cells allowed for hold only, the make run needed 1,650. Before repair the misses were on input ports (512 din_data, 144 cmd_desc, AXI4-Lite) and on SI pins, since the early and late derates on about 340 ps of tree fall on each input's hold against the mean-arrival reference.
 
-.. list-table::
-   :header-rows: 1
+The figures of `make cts` at commit 1987754, from build/erft_aut/cts/cts.log:
 
-   * - Figure
-     - SS
-     - FF
-   * - setup WNS, TNS
-     - +6.1 ps, 0
-     - +181.7 ps, 0
-   * - hold WNS, TNS
-     - +5.5 ps, 0
-     - +3.6 ps, 0
-   * - clk_core latency, mean (min to max)
-     - 343 ps (310 to 372)
-     - 209 ps (187 to 227)
-   * - clk_cfg latency, mean
-     - 343 ps
-     - 201 ps
-   * - port registers, worst offset from mean
-     - -14.8 ps
-     - -12.5 ps
-   * - SRAM clock lead, least
-     - 111 ps
-     - 65 ps
-   * - clock pin slew, worst
-     - 52 ps
-     -
+.. code-block:: text
 
-The SRAM figures rest on the typical-only SRAM view and are estimates. Latency is counted from the clock pin buffer's input, midway between early and late.
+   cells from setup repair: 3, hold buffers: 1650
+   port registers SS: 987, worst +19.4 ps from the mean ..., 0 beyond 30 ps
+   port registers FF: 987, worst +15.3 ps from the mean ..., 0 beyond 30 ps
+   sram clock lead SS: least 99.4 ps at u_tile_buffer.g_bank\[4\].u_bank.u_macro/rclk
+   sram clock lead FF: least 62.9 ps at u_tile_buffer.g_bank\[6\].u_bank.u_macro/wclk
+   clock slew: worst 52.4 ps at clkbuf_leaf_120_clk_core/A
+   setup SS: worst 7.7 ps, total 0.0 ps, 0 failing endpoints
+   hold SS: worst 11.5 ps, total 0.0 ps, 0 failing endpoints
+   setup FF: worst 184.1 ps, total 0.0 ps, 0 failing endpoints
+   hold FF: worst 3.5 ps, total 0.0 ps, 0 failing endpoints
+
+The SRAM clock leads meet the plan's 50 ps at FF (R10) and the 30 ps window for port registers holds at both corners. The SRAM figures rest on the typical-only SRAM view and are estimates. Clock-pin slew is read at SS here. signoff's limit of 60 ps applies at TT and was not run.

@@ -39,3 +39,25 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 25,278
      - 3,608
      - 002-first-placement.rst
+   * - 003
+     - 1987754
+     - clock tree
+     - +7.7
+     - 0
+     - +11.5 SS, +3.5 FF
+     - 
+     - 
+     - 
+     - 
+     - 003-clock-tree.rst
+   * - 004
+     - 1987754
+     - global route
+     - -16.4
+     - -19.9
+     - +11.5 SS, +5.0 FF
+     - 0
+     - 
+     - 
+     - 
+     - 004-global-route.rst

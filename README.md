@@ -4,29 +4,41 @@ ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permut
 
 <img src="runs/excerpts/place_small.png" width="300" alt="Placed erft_aut: two rows of four SRAMs at the centre, entry logic west, exit logic east">
 
-The picture is the placed design of run 002 (commit d71364a).
+The picture is the placed design of run 002 (commit d71364a): the SRAM field at the centre, the entry logic on the west side and the exit logic on the east.
 
 ## Targets and results
 
+Figures come from the runs in runs/ at the commits that the run table names. The block is not signed off: the whole `signoff run` has not been made yet.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS | 943 ps, 28 ps uncertainty, 5% derate | WNS +29.1 ps, ideal clocks, placed | 002 |
-| Hold at SS and FF | 8 ps uncertainty | not timed yet | |
-| First-beat latency | at most 17 cycles | 15 cycles | bench, 01fbe18 |
+| clk_core setup at SS | 943 ps, 28 ps uncertainty, 5% derate | +29.1 ps placed (ideal clocks); +7.7 ps after the tree; -16.4 ps at global route | 002, 003, 004 |
+| Hold at SS and FF | 8 ps uncertainty | +11.5 ps SS, +5.0 ps FF at global route | 004 |
+| SRAM clock lead (hold by skew) | at least 50 ps at FF | 62.9 ps FF, 99.4 ps SS (estimate, typical-only SRAM view) | 003 |
+| Port registers near the mean arrival | within 30 ps | +19.4 ps SS, +15.3 ps FF | 003 |
+| Global-route overflow | none | 0 on M2 to M7 | 004 |
+| First-beat latency | at most 17 cycles | 15 cycles | bench, every run |
 | One limb, both passes | at most 16,418 cycles | 16,416 cycles | bench test=workload |
 | Utilization at floorplan | 48% | 48.05% | 002 |
 | Outline aspect | 1.2 | 1.1991 (core 98.172 x 117.720 um) | 002 |
-| SLVT share | at most 32% of cells | 11.8% at synthesis | 001 |
-| Layers | M1 to M7 | tech LEF without M8, M9, V7, V8; no route yet | 002 |
+| SLVT share | at most 32% of cells | 4.9% placed (1,274 of 25,896 cells) | CI at commit 1987754 |
+| Layers | M1 to M7 | tech LEF without M8, M9, V7, V8; routing M2 to M7 | 004 |
 | Static IR drop | at most 2.5% per rail | not run | |
 | DRC, LVS | no class of error beyond a stock block's | not run | |
-| Cells | planned 46,000 (specification estimate) | 25,413 synthesized, 25,278 placed | 001, 002 |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 9c891d6 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants, commit 9c891d6 |
+| Cells | planned 46,000 (estimate) | 25,413 synthesized, 25,278 placed | 001, 002 |
 
 ## Status
 
-Closed: the RTL of every unit, the reference model, the testbench (eleven runs, all passing under `signoff run --only design,bench`), mutants and coverage, the func and shift constraints, the seven-metal platform, synthesis, floorplan, power grid and placement with scan stitched.
+Closed: the RTL of every unit at eight lanes, the reference model, the testbench (twelve runs), mutants and coverage, the func and shift constraints, the seven-metal platform, synthesis, the floorplan, the power grid, placement with eight scan chains, the clock trees and global routing. CI runs all of these through placement, with the floorplan check and the project's own checks on the placed design.
 
-Open: clock trees, routing, GDS, the whole sign-off run and the project's own sign-off scripts are not run yet, so the block is not signed off. RTL freeze is not declared.
+Open:
+
+- Detailed routing, the GDS and the whole sign-off run. A detailed route reached 0 router violations once, but its result was lost when fill failed, and it is being repeated. Static IR drop, DRC, LVS, extracted timing and power are therefore not measured.
+- The router crashes in track assignment on the platform's technology LEF, which keeps V9 and Pad above M7 once M8 and M9 are removed. The route stage reads a run-time copy without those two layers.
+- Mutant survivors that no test in the interface's terms reaches: the SRAM enable's scan_mode term stuck at 1 (it acts only when scan_mode is 1, which the bench holds at 0 during traffic), and in other draws the DONE read decode and one bit of the request generator's descriptor count.
+- RTL freeze is not declared.
 
 ## Layout of the repository
 
@@ -53,4 +65,4 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 make ci
 ```
 
-This runs the reference model's self-check, `signoff run signoff/erft_aut.toml --only lock,design,bench,mutants`, the flow through placement with the floorplan check and its bad-input cases, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it.
+This runs the reference model's self-check, `signoff run signoff/erft_aut.toml --only lock,design,bench,mutants`, the flow through placement with the floorplan check, the stage guards' bad-input cases, the project's own checks (scan shift, four-state reset, SLVT share and figures) with their bad-input cases, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it. It took 6.5 minutes on this machine at commit 1987754.
