@@ -63,7 +63,7 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - The SRAMs' typical-only hold is 50 ps at every corner, but a clock advance built at SS shrinks to about 0.58 of itself at FF. An advance of 50 ps at SS leaves -2 to -7 ps of hold at FF on 640 SRAM input pins.
      - medium
      - The advance is at least 50 ps at FF (about 85 ps at SS), taken from the write, address and enable paths, which keep about 700 ps at SS.
-     - clock-tree stage, run 003 (SRAM clock lead 111 ps at SS and 65 ps at FF, 1,606 hold buffers), then signoff hold at FF on the SRAM inputs in the full sign-off run
+     - clock-tree stage, run 003 (SRAM clock lead 99.4 ps at SS and 62.9 ps at FF, 1,650 hold buffers), then signoff hold at FF on the SRAM inputs in the full sign-off run
    * - R11
      - Only M6 runs east to west over the SRAMs. The east pairs' write data and the west pairs' capture outputs put about 256 wires over each SRAM, more than 80% of M6's routable tracks there.
      - medium
