@@ -174,7 +174,7 @@ $(GRT_ODB): $(CTS_ODB) flow/scripts/grt.tcl $(PNR_UTIL)
 	@echo "openroad flow/scripts/grt.tcl > $(@D)/grt.log"
 	@$(PNR_ENV) $(OPENROAD_GUI_RUN) flow/scripts/grt.tcl > $(@D)/grt.log 2>&1 \
 		|| { tail -40 $(@D)/grt.log; rm -f $@; exit 1; }
-	grep -E '^(antenna|setup|hold|cells from|global route)' $(@D)/grt.log
+	grep -E '^(antenna|repair round|setup|hold|cells from|global route)' $(@D)/grt.log
 	cat $(@D)/overflow.txt
 
 # DETAILED ROUTE AND FILL
@@ -208,7 +208,7 @@ $(FINAL_ODB): $(ROUTED_DEF) flow/scripts/final.tcl $(PNR_UTIL)
 	@echo "openroad flow/scripts/final.tcl > $(@D)/final.log"
 	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/final.tcl > $(@D)/final.log 2>&1 \
 		|| { tail -40 $(@D)/final.log; rm -f $@; exit 1; }
-	grep -E '^(wire length|setup|hold)' $(@D)/final.log
+	grep -Ei '^(total wire|wire length|setup|hold)' $(@D)/final.log
 	$(MAKE) --no-print-directory layout_image DATABASE=$@ IMAGE=$(@D)/final.png
 
 # GDS

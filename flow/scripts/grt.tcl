@@ -39,14 +39,16 @@ if {$violations > 0} {
 puts "antenna violations: $violations"
 
 # TIMING
-# Paths that global routing made worse are repaired with the routes kept up to date.
+# Paths that global routing made worse are repaired with the routes kept up to date. A round
+# moves cells and reroutes their nets, so up to three rounds are run.
 estimate_parasitics -global_routing
 timing_report
-set setup_slack [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
-set hold_slack [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
-if {$setup_slack < 0 || $hold_slack < 0} {
-  set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE_CELLS) SDF*]
-  set cells_before [llength [$block getInsts]]
+set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE_CELLS) SDF*]
+set cells_before [llength [$block getInsts]]
+for {set round 0} {$round < 3} {incr round} {
+  set setup_slack [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
+  set hold_slack [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
+  if {$setup_slack >= 0 && $hold_slack >= 0} break
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
@@ -56,10 +58,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   check_placement -verbose
   global_connect
   set log [route_globally -end_incremental -congestion_report_file $report_dir/congestion.rpt]
-  puts "cells from repair at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
   estimate_parasitics -global_routing
+  puts "repair round $round at global route"
   timing_report
 }
+puts "cells from repair at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
 check_supplies $block
 
 # OVERFLOW BY LAYER
