@@ -23,4 +23,4 @@ Over the SRAM field (R11) the heat map counts the grid's straps and the macros' 
 
 Repair at global route added 455 cells. Global routing moved setup at SS from +7.7 ps after the tree to -37.7 ps, and repair brought it back to -16.4 ps on two endpoints. That is within the stage's gate (20 ps of setup, 5 ps of hold), so detailed routing started.
 
-The run is `make grt` at commit 1987754 (an earlier run of the same stage, on a tree built before the stage guards were added, read -3.3 ps).
+The run is `make grt` at commit 33f4a30 (an earlier run of the same stage, on a tree built before the stage guards were added, read -3.3 ps).

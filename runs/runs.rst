@@ -51,7 +51,7 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 
      - 003-clock-tree.rst
    * - 004
-     - 1987754
+     - 33f4a30
      - global route
      - -16.4
      - -19.9
@@ -61,3 +61,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 
      - 
      - 004-global-route.rst
+   * - 005
+     - 33f4a30
+     - detailed route
+     - not extracted
+     - 
+     - 
+     - 0
+     - 0 router violations
+     - 
+     - 
+     - 005-detailed-route.rst
