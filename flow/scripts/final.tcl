@@ -14,16 +14,15 @@ set block [ord::get_db_block]
 set final_dir [file dirname $::env(FINAL_ODB)]
 file mkdir $final_dir
 
+# The DEF keeps the supply nets and their wires but not which cell pins they join.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 check_placement -verbose
 check_supplies $block
 
 # WIRE LENGTH
-set length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL"} continue
-  incr length [[$net getWire] getLength]
-}
-puts [format "wire length: %.0f um" [to_um $length]]
+report_wire_length -net * -detailed_route -summary
 
 # DATABASE
 # Both are written before extraction, which drops the router's patches.
