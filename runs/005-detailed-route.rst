@@ -45,4 +45,16 @@ The third attempt, this run:
    * - M7
      - 10,203
 
-The route took 15 minutes and left no router violation. Reading the routed DEF back into the platform's technology left the fillers' supply pins unconnected, so the final stage joins them again with global_connect before it checks the supplies. Extracted timing, the GDS and signoff's own routing check were not finished in this session.
+The route took 15 minutes and left no router violation. Reading the routed DEF back into the platform's technology left the fillers' supply pins unconnected, so the final stage (commit 4f5089f) joins them again with global_connect before it checks the supplies.
+
+Timing after extraction with the platform's rules, from the final stage's log:
+
+.. code-block:: text
+
+   setup SS: worst 34.0 ps, total 0.0 ps, 0 failing endpoints
+   hold SS: worst 0.8 ps, total 0.0 ps, 0 failing endpoints
+   setup FF: worst 170.6 ps, total 0.0 ps, 0 failing endpoints
+   hold FF failing endpoints by pin: D 1 SI 4
+   hold FF: worst -6.6 ps, total -15.1 ps, 5 failing endpoints
+
+Five hold misses at FF remain, four of them on scan inputs. They are the first work for an ECO stage on the routed database, which does not exist yet. The GDS was streamed, and the project's layer check found no shape on V7, M8, V8 or M9 (`make gds_layers`). The whole sign-off has not been run on this layout.

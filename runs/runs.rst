@@ -62,11 +62,11 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 
      - 004-global-route.rst
    * - 005
-     - 33f4a30
-     - detailed route
-     - not extracted
-     - 
-     - 
+     - 4f5089f
+     - detailed route, GDS
+     - +34.0
+     - 0
+     - +0.8 SS, -6.6 FF
      - 0
      - 0 router violations
      - 

@@ -2,9 +2,9 @@
 
 ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permutes an RNS limb of 65,536 residues of 64 bits, moving slot i to slot g*i + (g-1)/2 mod N for an odd g, in two passes of 8,192 beats of 512 bits. Each pass is a lane permutation (a five-level Benes network), an 8x8 tile transpose through eight 128x64 SRAMs with skewed addressing, and a second lane permutation. The block is implemented flat as `erft_aut` on ASAP7 with M8 and M9 removed, at 943 ps (1.06 GHz).
 
-<img src="runs/excerpts/place_small.png" width="300" alt="Placed erft_aut: two rows of four SRAMs at the centre, entry logic west, exit logic east">
+<img src="runs/excerpts/final_small.png" width="300" alt="Routed erft_aut: two rows of four SRAMs at the centre, entry logic west, exit logic east">
 
-The picture is the placed design of run 002 (commit d71364a): the SRAM field at the centre, the entry logic on the west side and the exit logic on the east.
+The picture is the routed block of run 005 (commit 4f5089f): the SRAM field at the centre, the entry logic on the west side and the exit logic on the east.
 
 ## Targets and results
 
@@ -12,8 +12,8 @@ Figures come from the runs in runs/ at the commits that the run table names. The
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS | 943 ps, 28 ps uncertainty, 5% derate | +29.1 ps placed (ideal clocks); +7.7 ps after the tree; -16.4 ps at global route | 002, 003, 004 |
-| Hold at SS and FF | 8 ps uncertainty | +11.5 ps SS, +5.0 ps FF at global route | 004 |
+| clk_core setup at SS | 943 ps, 28 ps uncertainty, 5% derate | +34.0 ps routed and extracted (flow's own timing); -16.4 ps at global route | 005, 004 |
+| Hold at SS and FF | 8 ps uncertainty | +0.8 ps SS, -6.6 ps FF (5 endpoints) routed and extracted | 005 |
 | SRAM clock lead (hold by skew) | at least 50 ps at FF | 62.9 ps FF, 99.4 ps SS (estimate, typical-only SRAM view) | 003 |
 | Port registers near the mean arrival | within 30 ps | +19.4 ps SS, +15.3 ps FF | 003 |
 | Global-route overflow | none | 0 on M2 to M7 | 004 |
@@ -22,7 +22,8 @@ Figures come from the runs in runs/ at the commits that the run table names. The
 | Utilization at floorplan | 48% | 48.05% | 002 |
 | Outline aspect | 1.2 | 1.1991 (core 98.172 x 117.720 um) | 002 |
 | SLVT share | at most 32% of cells | 4.9% placed (1,274 of 25,896 cells) | CI at commit 1987754 |
-| Layers | M1 to M7 | tech LEF without M8, M9, V7, V8; routing M2 to M7 | 004 |
+| Layers | M1 to M7 | no shape on V7, M8, V8 or M9 in the GDS (`make gds_layers`) | 005 |
+| Router violations | none | 0 | 005 |
 | Static IR drop | at most 2.5% per rail | not run | |
 | DRC, LVS | no class of error beyond a stock block's | not run | |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 9c891d6 |
@@ -35,7 +36,7 @@ Closed: the RTL of every unit at eight lanes, the reference model, the testbench
 
 Open:
 
-- Detailed routing, the GDS and the whole sign-off run. A detailed route reached 0 router violations once, but its result was lost when fill failed, and it is being repeated. Static IR drop, DRC, LVS, extracted timing and power are therefore not measured.
+- The whole sign-off run and `make signoff`. The block is routed with 0 router violations and streamed to GDS (run 005), but five hold misses at FF remain for an ECO stage that is not written yet. Static IR drop, DRC, LVS, power and signoff's own extracted timing are not measured.
 - The router crashes in track assignment on the platform's technology LEF, which keeps V9 and Pad above M7 once M8 and M9 are removed. The route stage reads a run-time copy without those two layers.
 - Mutant survivors that no test in the interface's terms reaches: the SRAM enable's scan_mode term stuck at 1 (it acts only when scan_mode is 1, which the bench holds at 0 during traffic), and in other draws the DONE read decode and one bit of the request generator's descriptor count.
 - RTL freeze is not declared.
