@@ -72,3 +72,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 
      - 
      - 005-detailed-route.rst
+   * - 006
+     - 4f5089f
+     - sign-off, layout and timing groups
+     - +26.5
+     - 
+     - -6.6 FF
+     - 
+     - routing check did not run
+     - 
+     - 4,106.7
+     - 006-first-signoff-layout-timing.rst

@@ -12,8 +12,9 @@ Figures come from the runs in runs/ at the commits that the run table names. The
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS | 943 ps, 28 ps uncertainty, 5% derate | +34.0 ps routed and extracted (flow's own timing); -16.4 ps at global route | 005, 004 |
-| Hold at SS and FF | 8 ps uncertainty | +0.8 ps SS, -6.6 ps FF (5 endpoints) routed and extracted | 005 |
+| clk_core setup at SS | 943 ps, 28 ps uncertainty, 5% derate | +26.5 ps in signoff timing; +34.0 ps in the flow's own extraction | 006, 005 |
+| Hold at SS and FF | 8 ps uncertainty | -6.6 ps at FF on 17 endpoints, -5.0 ps at TT (signoff); open | 006 |
+| Slew | Liberty's limits | 153 pins over 0.32 ns at SS; open | 006 |
 | SRAM clock lead (hold by skew) | at least 50 ps at FF | 62.9 ps FF, 99.4 ps SS (estimate, typical-only SRAM view) | 003 |
 | Port registers near the mean arrival | within 30 ps | +19.4 ps SS, +15.3 ps FF | 003 |
 | Global-route overflow | none | 0 on M2 to M7 | 004 |
@@ -36,7 +37,7 @@ Closed: the RTL of every unit at eight lanes, the reference model, the testbench
 
 Open:
 
-- The whole sign-off run and `make signoff`. The block is routed with 0 router violations and streamed to GDS (run 005), but five hold misses at FF remain for an ECO stage that is not written yet. Static IR drop, DRC, LVS, power and signoff's own extracted timing are not measured.
+- The whole sign-off run and `make signoff`. The block is routed with 0 router violations and streamed to GDS (run 005). The layout and timing groups of signoff (run 006) pass placement, grid, macros, clocks, sdc and exceptions, and fail hold at FF and TT, slew, and parasitics on 230 clock_delay nets. These stand in signoff/pending. Static IR drop, DRC, LVS, power, gate-level simulation and equivalence are not run.
 - The router crashes in track assignment on the platform's technology LEF, which keeps V9 and Pad above M7 once M8 and M9 are removed. The route stage reads a run-time copy without those two layers.
 - Mutant survivors that no test in the interface's terms reaches: the SRAM enable's scan_mode term stuck at 1 (it acts only when scan_mode is 1, which the bench holds at 0 during traffic), and in other draws the DONE read decode and one bit of the request generator's descriptor count.
 - RTL freeze is not declared.
