@@ -34,5 +34,5 @@
 Diagnosis, in order of the next work:
 
 - The routing check runs the router's checker on the platform's technology LEF, which keeps V9 and Pad once M8 and M9 are removed, and it stops where the route stage's own router crashed (run 005). It stands in signoff/pending as a tool row, with the route stage's 0 violations as the stand-in.
-- The clock_delay nets are the delay buffers that the clock-tree stage inserts to balance the gated branches. Signoff finds no parasitics on them, which points at nets the router left open or routed outside its guides. This must be settled before anything else, since an open clock net would also make every timing figure wrong.
+- The clock_delay nets join the chains of delay buffers that the clock-tree stage inserts to balance the gated branches. Three of them, read in the final database, each join one buffer's output to the next buffer's input and do have wires. The likely cause is a connection so short, between buffers placed side by side, that extraction gives it no segment. This is not confirmed, and it must be settled first, because an open clock net would make every timing figure wrong.
 - The slew misses and the hold misses at FF call for a repair after routing, which is the ECO stage still to be written.
