@@ -40,6 +40,7 @@ Open:
 - The whole sign-off run and `make signoff`. The block is routed with 0 router violations and streamed to GDS (run 005). The layout and timing groups of signoff (run 006) pass placement, grid, macros, clocks, sdc and exceptions, and fail hold at FF and TT, slew, and parasitics on 230 clock_delay nets. These stand in signoff/pending. Static IR drop, DRC, LVS, power, gate-level simulation and equivalence are not run.
 - The router crashes in track assignment on the platform's technology LEF, which keeps V9 and Pad above M7 once M8 and M9 are removed. The route stage reads a run-time copy without those two layers.
 - Mutant survivors that no test in the interface's terms reaches: the SRAM enable's scan_mode term stuck at 1 (it acts only when scan_mode is 1, which the bench holds at 0 during traffic), and in other draws the DONE read decode and one bit of the request generator's descriptor count.
+- The Makefile builds the GDS (`make gds`) but not yet the other hand-off views (LEF, Liberty, netlist, SPEF, SDC), and there is no `make signoff` target yet.
 - RTL freeze is not declared.
 
 ## Layout of the repository
