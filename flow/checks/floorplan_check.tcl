@@ -273,17 +273,7 @@ foreach bterm [$block getBTerms] {
 verdict [expr {[llength $low] == 0}] "no port pin below M2 [join [lrange $low 0 4] {, }]"
 
 # SUPPLIES
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set net [$iterm getNet]
-    if {$net == "NULL" || [$net getSigType] != $type} {
-      incr unconnected
-    }
-  }
-}
+set unconnected [llength [supply_pin_faults $block]]
 verdict [expr {$unconnected == 0}] "$unconnected supply pins off their supply net"
 
 # SCAN CHAINS

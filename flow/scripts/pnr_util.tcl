@@ -171,7 +171,7 @@ proc check_macros {block orientations} {
 
 # Every supply pin sits on a net of its own kind, and every supply net reaches all its pins
 # through the grid.
-proc check_supplies {block args} {
+proc supply_pin_faults {block} {
   set faults {}
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -183,6 +183,11 @@ proc check_supplies {block args} {
       }
     }
   }
+  return $faults
+}
+
+proc check_supplies {block args} {
+  set faults [supply_pin_faults $block]
   if {[llength $faults] > 0} {
     error "[llength $faults] supply pins off their supply net, first: [lrange $faults 0 9]"
   }
