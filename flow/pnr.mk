@@ -10,6 +10,7 @@ PLACE_ODB := $(WORK_HOME)/place/place.odb
 CTS_ODB := $(WORK_HOME)/cts/cts.odb
 GRT_ODB := $(WORK_HOME)/grt/grt.odb
 ROUTED_DEF := $(WORK_HOME)/route/route.def
+ECO_DEF := $(WORK_HOME)/eco/eco.def
 ROUTE_TECH_LEF := $(WORK_HOME)/route/tech_route.lef
 FINAL_ODB := $(WORK_HOME)/final/final.odb
 FINAL_GDS := $(WORK_HOME)/final/final.gds
@@ -30,6 +31,9 @@ PNR_ENV = \
 	SLOW_LIBS="$(foreach vt,$(PNR_VT),$(foreach family,AO INVBUF OA SEQ SIMPLE, \
 		$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
 		$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
+	TYPICAL_LIBS="$(foreach vt,$(PNR_VT),$(foreach family,AO INVBUF OA SEQ SIMPLE, \
+		$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*))) \
+		$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
 	FAST_LIBS="$(foreach vt,$(PNR_VT),$(foreach family,$(FAST_LIB_FAMILIES), \
 		$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst @,_$(vt)_FF_nldm_,$(family)).lib*))) \
 		$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
@@ -47,9 +51,10 @@ PNR_ENV = \
 	CTS_ODB=$(CTS_ODB) \
 	GRT_ODB=$(GRT_ODB) \
 	ROUTED_DEF=$(ROUTED_DEF) \
+	ECO_DEF=$(ECO_DEF) \
 	ROUTE_TECH_LEF=$(ROUTE_TECH_LEF) \
 	FINAL_ODB=$(FINAL_ODB) \
-	$(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS)
+	$(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
 
 # FLOORPLAN
 # The SRAM halo is 20 sites by 2 rows. A channel holds one scan flop per SRAM signal pin and five
@@ -162,6 +167,7 @@ GRT_SETTINGS = \
 	CLOCK_LAYERS=M4-M7 \
 	LAYER_ADJUSTMENTS="M2 0.5 M3 0.4 M4-M7 0.25" \
 	FIELD_LAYER=M6 \
+	GRT_SLEW_MARGIN=20 \
 	GRT_SETUP_LOSS=20 \
 	GRT_HOLD_LOSS=5
 OPENROAD_GUI_RUN := QT_QPA_PLATFORM=offscreen timeout 3600 openroad -gui -no_init -no_splash -exit
@@ -203,7 +209,25 @@ $(ROUTED_DEF): $(GRT_ODB) $(ROUTE_TECH_LEF) flow/scripts/route.tcl $(PNR_UTIL)
 		|| { tail -40 $(@D)/route.log; rm -f $@; exit 1; }
 	grep -E '^detailed route' $(@D)/route.log
 
-$(FINAL_ODB): $(ROUTED_DEF) flow/scripts/final.tcl $(PNR_UTIL)
+# TIMING ECO
+# The last slew, setup and hold misses of the extracted layout are repaired on the routed database,
+# with margins over the flow's extraction for sign-off's own.
+ECO_SETTINGS = \
+	ECO_SLEW_MARGIN=10 \
+	ECO_SETUP_MARGIN=5 \
+	ECO_HOLD_MARGIN=8
+
+.PHONY: eco
+eco: $(ECO_DEF)
+
+$(ECO_DEF): $(ROUTED_DEF) flow/scripts/eco.tcl $(PNR_UTIL)
+	mkdir -p $(@D)
+	@echo "openroad flow/scripts/eco.tcl > $(@D)/eco.log"
+	@$(PNR_ENV) timeout 7200 openroad -no_init -no_splash -exit flow/scripts/eco.tcl > $(@D)/eco.log 2>&1 \
+		|| { tail -40 $(@D)/eco.log; rm -f $@; exit 1; }
+	grep -E '^(before|after|slew|setup|hold|ECO|eco)' $(@D)/eco.log
+
+$(FINAL_ODB): $(ECO_DEF) flow/scripts/final.tcl $(PNR_UTIL)
 	mkdir -p $(@D)
 	@echo "openroad flow/scripts/final.tcl > $(@D)/final.log"
 	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/final.tcl > $(@D)/final.log 2>&1 \

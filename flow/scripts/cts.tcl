@@ -132,7 +132,7 @@ proc delay_loads {net iterms count} {
   for {set index 0} {$index < $count} {incr index} {
     incr delay_buffers
     insert_buffer -net [$net getName] -load_pins [pins_of $pins] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
-      -location [list [to_um $x] [to_um $y]] -buffer_name clock_delay -net_name clock_delay
+      -location [list [to_um $x] [to_um $y]] -buffer_name clock_delay -net_name clock_delay_net
     set net [[lindex $iterms 0] getNet]
   }
   return $net
@@ -326,7 +326,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set location [list [to_um [expr {($x / [llength $slow] + $driver_x) / 2}]] \
         [to_um [expr {($y / [llength $slow] + $driver_y) / 2}]]]
       insert_buffer -net [$net getName] -load_pins [pins_of [lmap iterm $slow {pin_name $iterm}]] \
-        -buffer_cell $::env(CTS_ROOT_BUFFER) -location $location -buffer_name clock_repeater -net_name clock_repeater
+        -buffer_cell $::env(CTS_ROOT_BUFFER) -location $location -buffer_name clock_repeater -net_name clock_repeater_net
       incr repaired
     }
   }
@@ -449,7 +449,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
       lassign [[$hook getInst] getLocation] x y
       insert_buffer -net [[$hook getNet] getName] -load_pins [get_pins [pin_name $hook]] \
         -buffer_cell $::env(CTS_ROOT_BUFFER) -location [list [to_um $x] [to_um $y]] \
-        -buffer_name clock_repeater -net_name clock_repeater
+        -buffer_name clock_repeater -net_name clock_repeater_net
       set hook [[lindex [lmap iterm [[$hook getNet] getITerms] {
         if {![$iterm isOutputSignal]} continue
         set iterm

@@ -5,11 +5,8 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_def $::env(ROUTED_DEF)
-read_corners
-set ::clock_tree_built 1
-read_sdc_checked $::env(FUNC_SDC)
-source $::env(RC_TCL)
+read_def $::env(ECO_DEF)
+read_timing_after_tree
 set block [ord::get_db_block]
 set final_dir [file dirname $::env(FINAL_ODB)]
 file mkdir $final_dir

@@ -13,10 +13,7 @@ proc route_globally {args} {
 }
 
 read_db $::env(CTS_ODB)
-read_corners
-set ::clock_tree_built 1
-read_sdc_checked $::env(FUNC_SDC)
-source $::env(RC_TCL)
+read_timing_after_tree
 set block [ord::get_db_block]
 set report_dir [file dirname $::env(GRT_ODB)]
 set start [clock seconds]
@@ -40,7 +37,9 @@ puts "antenna violations: $violations"
 
 # TIMING
 # Paths that global routing made worse are repaired with the routes kept up to date. A round
-# moves cells and reroutes their nets, so up to three rounds are run.
+# moves cells and reroutes their nets, so up to three rounds are run. The first round always
+# repairs slew too, with a margin, since the route-bit nets of about 128 select pins each passed
+# the library's 320 ps after extraction while the global-route estimate kept them below it.
 estimate_parasitics -global_routing
 timing_report
 set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE_CELLS) SDF*]
@@ -48,8 +47,11 @@ set cells_before [llength [$block getInsts]]
 for {set round 0} {$round < 3} {incr round} {
   set setup_slack [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
   set hold_slack [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
-  if {$setup_slack >= 0 && $hold_slack >= 0} break
+  if {$round > 0 && $setup_slack >= 0 && $hold_slack >= 0} break
   global_route -start_incremental
+  if {$round == 0} {
+    repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
+  }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

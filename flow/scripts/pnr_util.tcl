@@ -197,21 +197,31 @@ proc check_supplies {block args} {
   }
 }
 
-# TIMING AT TWO CORNERS
-# The SRAM's one typical view serves both corners.
-proc read_corners {} {
-  define_corners SS FF
-  foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner SS $lib
-  }
-  foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner FF $lib
+# TIMING AT EACH CORNER
+# The stages repair at SS and FF, and the ECO stage adds TT, where sign-off also reads hold. The
+# SRAM's one typical view serves every corner.
+proc read_corners {{corners {SS FF}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set libs [dict get {SS SLOW_LIBS TT TYPICAL_LIBS FF FAST_LIBS} $corner]
+    foreach lib $::env($libs) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
+# Corners, propagated clocks, the functional SDC and the platform's wire RC, for the stages that
+# run after the clock tree
+proc read_timing_after_tree {{corners {SS FF}}} {
+  read_corners $corners
+  set ::clock_tree_built 1
+  read_sdc_checked $::env(FUNC_SDC)
+  source $::env(RC_TCL)
+}
+
 # Worst and total slack and the failing endpoints, by their pin, for setup and hold at each corner
-proc timing_report {} {
-  foreach scene {SS FF} {
+proc timing_report {{scenes {SS FF}}} {
+  foreach scene $scenes {
     foreach {side label} {max setup min hold} {
       set paths [find_timing_paths -scenes $scene -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
       set total 0.0
