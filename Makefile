@@ -1,4 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
+
+# Plain make builds the block to GDS and signs it off.
+.DEFAULT_GOAL := signoff
 PYTHON ?= python3
 BUILD := $(CURDIR)/build
 
@@ -61,3 +64,24 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 -include signoff/checks.mk
+
+# SIGN-OFF
+# The block from the netlist to GDS, the whole signoff run, and the project's own checks on the
+# final layout with their bad-input cases. Every step runs, and the target fails if the signoff
+# verdict is FAIL or ERROR or if any own check fails. SIGNOFF OPEN, with every miss in
+# signoff/pending, passes.
+SIGNOFF_OUT := $(BUILD)/signoff/erft_aut
+SIGNOFF_STEPS := signoff_run checks checks_cases
+
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		case $$step in \
+			signoff_run) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(CI_CORES) ;; \
+			*) $(MAKE) --no-print-directory $$step CHECKS_ODB=$(FINAL_ODB) CHECKS_GDS=$(FINAL_GDS) ;; \
+		esac || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed; the verdict is the last line of signoff run"

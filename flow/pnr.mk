@@ -23,7 +23,10 @@ OPENROAD_RUN := timeout 3600 openroad -no_init -no_splash -exit
 FAST_LIB_FAMILIES := AO@211120 INVBUF@220122 OA@211120 SIMPLE@211120 SEQ@220123
 
 # Each stage's script gets its settings in the environment.
-PNR_ENV = \
+PNR_ENV = $(PNR_BASE_ENV) $(PNR_SETTINGS)
+PNR_SETTINGS = $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) \
+	$(ROUTE_SETTINGS) $(ECO_SETTINGS)
+PNR_BASE_ENV = \
 	NUM_CORES=$(PNR_THREADS) \
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	CELL_LEFS="$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)" \
@@ -53,8 +56,25 @@ PNR_ENV = \
 	ROUTED_DEF=$(ROUTED_DEF) \
 	ECO_DEF=$(ECO_DEF) \
 	ROUTE_TECH_LEF=$(ROUTE_TECH_LEF) \
-	FINAL_ODB=$(FINAL_ODB) \
-	$(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
+	FINAL_ODB=$(FINAL_ODB)
+
+# STAGE INPUTS
+# A stage runs again when the content of its inputs or its settings change, not their dates, so
+# that a new checkout over a kept build folder reruns nothing that is unchanged. Each stage has a
+# stamp that holds the checksums of its input files and its settings. The stamp is rewritten only
+# when that changes, and the stage's database depends on the stamp alone.
+STAMP_DIR := $(WORK_HOME)/stamps
+
+# $(call stamp,SETTINGS): the recipe of a stamp whose prerequisites are the stage's input files
+define stamp
+@mkdir -p $(@D)
+@{ for file in $(filter-out FORCE,$^); do echo "$$(sha256sum < $$file | cut -c1-64) $$(basename $$file)"; done; \
+	echo '$(subst $(WORK_HOME),WORK_HOME,$(subst $(CURDIR)/,,$(PNR_BASE_ENV) $(1)))'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
 
 # FLOORPLAN
 # The SRAM halo is 20 sites by 2 rows. A channel holds one scan flop per SRAM signal pin and five
@@ -79,7 +99,10 @@ FLOORPLAN_SETTINGS = \
 .PHONY: floorplan
 floorplan: $(FLOORPLAN_ODB)
 
-$(FLOORPLAN_ODB): $(SYNTH_NETLIST) flow/scripts/floorplan.tcl $(PNR_UTIL)
+$(STAMP_DIR)/floorplan: $(SYNTH_NETLIST) flow/scripts/floorplan.tcl $(PNR_UTIL) FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan
 	mkdir -p $(@D)
 	@echo "openroad flow/scripts/floorplan.tcl > $(@D)/floorplan.log"
 	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
@@ -98,7 +121,10 @@ PDN_SETTINGS = \
 .PHONY: pdn
 pdn: $(PDN_ODB)
 
-$(PDN_ODB): $(FLOORPLAN_ODB) flow/scripts/pdn.tcl $(PNR_UTIL)
+$(STAMP_DIR)/pdn: $(FLOORPLAN_ODB) flow/scripts/pdn.tcl $(PNR_UTIL) FORCE
+	$(call stamp,$(PDN_SETTINGS))
+
+$(PDN_ODB): $(STAMP_DIR)/pdn
 	mkdir -p $(@D)
 	@echo "openroad flow/scripts/pdn.tcl > $(@D)/pdn.log"
 	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/pdn.tcl > $(@D)/pdn.log 2>&1 \
@@ -116,7 +142,10 @@ PLACE_SETTINGS = \
 .PHONY: place
 place: $(PLACE_ODB)
 
-$(PLACE_ODB): $(PDN_ODB) flow/scripts/place.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc)
+$(STAMP_DIR)/place: $(PDN_ODB) flow/scripts/place.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+
+$(PLACE_ODB): $(STAMP_DIR)/place
 	mkdir -p $(@D)
 	@echo "openroad flow/scripts/place.tcl > $(@D)/place.log"
 	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/place.tcl > $(@D)/place.log 2>&1 \
@@ -149,7 +178,10 @@ CTS_SETTINGS = \
 .PHONY: cts
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(PLACE_ODB) flow/scripts/cts.tcl $(PNR_UTIL)
+$(STAMP_DIR)/cts: $(PLACE_ODB) flow/scripts/cts.tcl $(PNR_UTIL) FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(CTS_ODB): $(STAMP_DIR)/cts
 	mkdir -p $(@D)
 	@echo "openroad flow/scripts/cts.tcl > $(@D)/cts.log"
 	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/cts.tcl > $(@D)/cts.log 2>&1 \
@@ -175,7 +207,10 @@ OPENROAD_GUI_RUN := QT_QPA_PLATFORM=offscreen timeout 3600 openroad -gui -no_ini
 .PHONY: grt
 grt: $(GRT_ODB)
 
-$(GRT_ODB): $(CTS_ODB) flow/scripts/grt.tcl $(PNR_UTIL)
+$(STAMP_DIR)/grt: $(CTS_ODB) flow/scripts/grt.tcl $(PNR_UTIL) FORCE
+	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS))
+
+$(GRT_ODB): $(STAMP_DIR)/grt
 	mkdir -p $(@D)
 	@echo "openroad flow/scripts/grt.tcl > $(@D)/grt.log"
 	@$(PNR_ENV) $(OPENROAD_GUI_RUN) flow/scripts/grt.tcl > $(@D)/grt.log 2>&1 \
@@ -202,7 +237,10 @@ $(ROUTE_TECH_LEF): $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 .PHONY: route
 route: $(FINAL_ODB)
 
-$(ROUTED_DEF): $(GRT_ODB) $(ROUTE_TECH_LEF) flow/scripts/route.tcl $(PNR_UTIL)
+$(STAMP_DIR)/route: $(GRT_ODB) $(ROUTE_TECH_LEF) flow/scripts/route.tcl $(PNR_UTIL) FORCE
+	$(call stamp,$(GRT_SETTINGS) $(ROUTE_SETTINGS))
+
+$(ROUTED_DEF): $(STAMP_DIR)/route
 	mkdir -p $(@D)
 	@echo "openroad flow/scripts/route.tcl > $(@D)/route.log"
 	@$(PNR_ENV) timeout 7200 openroad -no_init -no_splash -exit flow/scripts/route.tcl > $(@D)/route.log 2>&1 \
@@ -220,14 +258,20 @@ ECO_SETTINGS = \
 .PHONY: eco
 eco: $(ECO_DEF)
 
-$(ECO_DEF): $(ROUTED_DEF) flow/scripts/eco.tcl $(PNR_UTIL)
+$(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl $(PNR_UTIL) FORCE
+	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
+
+$(ECO_DEF): $(STAMP_DIR)/eco
 	mkdir -p $(@D)
 	@echo "openroad flow/scripts/eco.tcl > $(@D)/eco.log"
 	@$(PNR_ENV) timeout 7200 openroad -no_init -no_splash -exit flow/scripts/eco.tcl > $(@D)/eco.log 2>&1 \
 		|| { tail -40 $(@D)/eco.log; rm -f $@; exit 1; }
 	grep -E '^(before|after|slew|setup|hold|ECO|eco)' $(@D)/eco.log
 
-$(FINAL_ODB): $(ECO_DEF) flow/scripts/final.tcl $(PNR_UTIL)
+$(STAMP_DIR)/final: $(ECO_DEF) flow/scripts/final.tcl $(PNR_UTIL) FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(FINAL_ODB): $(STAMP_DIR)/final
 	mkdir -p $(@D)
 	@echo "openroad flow/scripts/final.tcl > $(@D)/final.log"
 	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/final.tcl > $(@D)/final.log 2>&1 \
@@ -243,8 +287,11 @@ GDS_CELLS := $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=
 .PHONY: gds
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_ODB) flow/scripts/gds.py
-	$(PNR_PYTHON) flow/scripts/gds.py $(basename $<).def $@ --top erft_aut \
+$(STAMP_DIR)/gds: $(FINAL_ODB) flow/scripts/gds.py FORCE
+	$(call stamp,$(GDS_CELLS))
+
+$(FINAL_GDS): $(STAMP_DIR)/gds
+	$(PNR_PYTHON) flow/scripts/gds.py $(basename $(FINAL_ODB)).def $@ --top erft_aut \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 			$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \

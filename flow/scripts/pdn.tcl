@@ -26,7 +26,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.40 -offset 0.30
+# M5 straps stand every 2.70 um for each net, so that no rail runs more than about 2.7 um to a
+# via stack. At 5.40 um, the rows beside the SRAM field, where clock buffers cluster, dropped
+# 20 mV on their rails alone (run 007).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.23 -pitch 2.70 -offset 0.30
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 1.62
 add_pdn_connect -grid core -layers {M1 M2}
@@ -39,8 +42,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # M5 crosses the SRAMs' M4 supply pins, and M7 is denser over them because no rail runs under
 # the field. M6 stays on the core grid, since pdngen would cut the core's M6 under a macro grid
 # that has its own, and the buses that cross the field need the M6 tracks.
+# Its halo (left, bottom, right, top) is the placement halo, so that every row next to the field
+# keeps the core grid's via stacks. A halo of 1.08 um above and below left the last row under
+# the field without any, and its rail dropped 23 mV (run 007).
 define_pdn_grid -name sram -macro -cells $::env(SRAM_MASTER) -voltage_domains CORE \
-  -halo [lrepeat 4 $::env(MACRO_HALO_X)]
+  -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
