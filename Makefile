@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 
-# Plain make builds the block to GDS and signs it off.
-.DEFAULT_GOAL := signoff
+# Plain make builds the block to GDS, signs it off and writes the hand-off views.
+.DEFAULT_GOAL := all
 PYTHON ?= python3
 BUILD := $(CURDIR)/build
 
@@ -52,7 +52,7 @@ model_check:
 	! $(PYTHON) model/aut_model.py --fault > $(BUILD)/model_fault.log 2>&1
 
 function_check: platform
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(CI_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(CI_CORES)
 
 early_check: $(PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff/early -j $(CI_CORES)
@@ -73,13 +73,15 @@ ci: $(CI_STEPS)
 SIGNOFF_OUT := $(BUILD)/signoff/erft_aut
 SIGNOFF_STEPS := signoff_run checks checks_cases
 
-.PHONY: signoff
+.PHONY: all signoff
+all: signoff views
+
 signoff: $(FINAL_GDS)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
 		case $$step in \
-			signoff_run) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(CI_CORES) ;; \
+			signoff_run) signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) -j $(CI_CORES) ;; \
 			*) $(MAKE) --no-print-directory $$step CHECKS_ODB=$(FINAL_ODB) CHECKS_GDS=$(FINAL_GDS) ;; \
 		esac || failed="$$failed $$step"; \
 	done; \

@@ -300,6 +300,39 @@ $(FINAL_GDS): $(STAMP_DIR)/gds
 		--allow-empty 'fakeregfile_128x64$$' > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
 	cat $(@D)/gds.log
 
+# HAND-OFF VIEWS
+# The abstract LEF, the netlists with and without supplies, a Liberty model for each corner, each
+# written in a session of its own, the final SPEF and the SDC of both modes. The models are timed
+# from a run-time copy of the SDC without the driving cell.
+VIEWS_DIR := $(WORK_HOME)/views
+VIEW_SDC_DIR := $(VIEWS_DIR)/model_sdc
+VIEW_CORNERS := SS TT FF
+
+.PHONY: views
+views: $(VIEWS_DIR)/erft_aut.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%.lib)
+	cp constraints/erft_aut_func.sdc constraints/erft_aut_shift.sdc constraints/erft_aut_common.sdc $(VIEWS_DIR)/
+	cp $(basename $(FINAL_ODB)).spef $(VIEWS_DIR)/erft_aut.spef
+	ls $(VIEWS_DIR)
+
+$(VIEWS_DIR)/erft_aut.lef: $(FINAL_ODB) flow/scripts/views.tcl
+	mkdir -p $(@D)
+	@$(PNR_ENV) VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD_RUN) flow/scripts/views.tcl > $(@D)/abstract.log 2>&1 \
+		|| { tail -40 $(@D)/abstract.log; rm -f $@; exit 1; }
+	grep '^views:' $(@D)/abstract.log
+
+$(VIEW_SDC_DIR)/erft_aut_func.sdc: constraints/erft_aut_func.sdc constraints/erft_aut_common.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/erft_aut_common.sdc > $(@D)/erft_aut_common.sdc
+	sed 's|^source constraints/erft_aut_common.sdc|source $(@D)/erft_aut_common.sdc|' $< > $@
+	grep -q '^source $(@D)/erft_aut_common.sdc' $@ || { rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/erft_aut_%.lib: $(FINAL_ODB) $(VIEW_SDC_DIR)/erft_aut_func.sdc flow/scripts/views.tcl
+	mkdir -p $(@D)
+	@$(PNR_ENV) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC_DIR)/erft_aut_func.sdc VIEWS_DIR=$(VIEWS_DIR) \
+		$(OPENROAD_RUN) flow/scripts/views.tcl > $(@D)/liberty_$*.log 2>&1 \
+		|| { tail -40 $(@D)/liberty_$*.log; rm -f $@; exit 1; }
+	grep '^views:' $(@D)/liberty_$*.log
+
 # PICTURES
 .PHONY: layout_image
 layout_image:

@@ -83,3 +83,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 
      - 4,106.7
      - 006-first-signoff-layout-timing.rst
+   * - 007
+     - cb21bcb
+     - whole sign-off (route without the ECO stage)
+     - +34.2
+     - 0
+     - -1.2 FF
+     - 
+     - drc pass; routing check did not run
+     - 23,614
+     - 4,085.1
+     - 007-first-whole-signoff.rst

@@ -3,9 +3,10 @@ set_thread_count $::env(ROUTE_THREADS)
 
 # TIMING ECO ON THE ROUTED DATABASE
 # The routed layout is extracted and timed at SS, TT and FF. Slew, setup and hold misses are
-# repaired with the routed cells held in place, and only the nets whose pins were added, resized
-# or moved are routed again. The database keeps the router's copy of the technology, without V9
-# and Pad, for that route.
+# repaired with the routed cells held in place, and the block is then routed again from a new
+# global route. A detailed route over the kept wires, with only the changed nets unrouted, read
+# 838,443 violations in its first pass and stopped with DRT-0255 (run 007), so every signal wire
+# is removed first. The database keeps the router's copy of the technology, without V9 and Pad.
 read_db [file rootname $::env(ROUTED_DEF)].odb
 set corners {SS TT FF}
 read_timing_after_tree $corners
@@ -49,7 +50,6 @@ if {$slew_before > 0 || $setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
   remove_fillers
-  global_route -start_incremental
   set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE_CELLS) SDF*]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
@@ -80,26 +80,23 @@ if {$slew_before > 0 || $setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before
   }
   check_placement -verbose
 
-  # Nets with a new, resized or moved pin lose their wires and are routed again.
-  set nets [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set nets [$net getName] $net
-    }
-  }
+  # Every signal and clock wire is removed, and the block is routed again with the global-route
+  # stage's layers and adjustments.
   set unrouted 0
-  dict for {name net} $nets {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
       incr unrouted
     }
   }
-  puts "ECO: [llength $changed] cells added or changed, [dict size $nets] nets, $unrouted wires removed"
-  global_route -end_incremental
+  puts "ECO: [llength $changed] cells added or changed, $unrouted nets unrouted"
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $eco_dir/congestion.rpt
   detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
