@@ -69,7 +69,7 @@ STAMP_DIR := $(WORK_HOME)/stamps
 define stamp
 @mkdir -p $(@D)
 @{ for file in $(filter-out FORCE,$^); do echo "$$(sha256sum < $$file | cut -c1-64) $$(basename $$file)"; done; \
-	echo '$(subst $(WORK_HOME),WORK_HOME,$(subst $(CURDIR)/,,$(PNR_BASE_ENV) $(1)))'; } > $@.new
+	echo '$(subst $(CURDIR)/,,$(subst $(WORK_HOME),WORK_HOME,$(PNR_BASE_ENV) $(1)))'; } > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
