@@ -26,7 +26,7 @@ proc pin_centre {bterm axis} {
   return [expr {$axis == "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Scan inputs and scan outputs reached from a net through buffers and inverters
+# Scan inputs and scan outputs reached from a net through buffers, hold delay cells and inverters
 proc scan_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -41,7 +41,7 @@ proc scan_sinks {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB[0-9])} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
             lappend nets [$output getNet]
