@@ -94,3 +94,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 23,614
      - 4,085.1
      - 007-first-whole-signoff.rst
+   * - 008
+     - a3c01cd
+     - whole sign-off, own checks, views
+     - +37.0
+     - 0
+     - +12.4 SS, +1.2 FF
+     - 0
+     - drc pass, 0 router violations; routing check tool row
+     - 29,242
+     - 4,127.4
+     - 008-eco-and-grid.rst
