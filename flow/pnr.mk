@@ -76,6 +76,17 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# $(call run_stage,NAME,RUNNER,PATTERN): the recipe of a stage that runs flow/scripts/NAME.tcl,
+# keeps its log beside the output, removes the output if the script fails, and prints the log's
+# summary lines
+OPENROAD_LONG_RUN := timeout 7200 openroad -no_init -no_splash -exit
+define run_stage
+mkdir -p $(@D)
+@echo "openroad flow/scripts/$(1).tcl > $(@D)/$(1).log"
+@$(PNR_ENV) $(2) flow/scripts/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; rm -f $@; exit 1; }
+grep -E '$(3)' $(@D)/$(1).log
+endef
+
 # FLOORPLAN
 # The SRAM halo is 20 sites by 2 rows. A channel holds one scan flop per SRAM signal pin and five
 # hold buffers per SRAM input at half density.
@@ -103,11 +114,7 @@ $(STAMP_DIR)/floorplan: $(SYNTH_NETLIST) flow/scripts/floorplan.tcl $(PNR_UTIL) 
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan
-	mkdir -p $(@D)
-	@echo "openroad flow/scripts/floorplan.tcl > $(@D)/floorplan.log"
-	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
-		|| { tail -40 $(@D)/floorplan.log; rm -f $@; exit 1; }
-	grep -E '^(core|channel|utilization)' $(@D)/floorplan.log
+	$(call run_stage,floorplan,$(OPENROAD_RUN),^(core|channel|utilization))
 	$(MAKE) --no-print-directory layout_image DATABASE=$@ IMAGE=$(@D)/floorplan.png
 
 # POWER GRID
@@ -125,11 +132,7 @@ $(STAMP_DIR)/pdn: $(FLOORPLAN_ODB) flow/scripts/pdn.tcl $(PNR_UTIL) FORCE
 	$(call stamp,$(PDN_SETTINGS))
 
 $(PDN_ODB): $(STAMP_DIR)/pdn
-	mkdir -p $(@D)
-	@echo "openroad flow/scripts/pdn.tcl > $(@D)/pdn.log"
-	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/pdn.tcl > $(@D)/pdn.log 2>&1 \
-		|| { tail -40 $(@D)/pdn.log; rm -f $@; exit 1; }
-	grep -E '^(bump|VDD|VSS)' $(@D)/pdn.log
+	$(call run_stage,pdn,$(OPENROAD_RUN),^(bump|VDD|VSS))
 	$(MAKE) --no-print-directory layout_image DATABASE=$@ IMAGE=$(@D)/pdn.png
 
 # PLACEMENT
@@ -146,11 +149,7 @@ $(STAMP_DIR)/place: $(PDN_ODB) flow/scripts/place.tcl $(PNR_UTIL) $(wildcard con
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(PLACE_ODB): $(STAMP_DIR)/place
-	mkdir -p $(@D)
-	@echo "openroad flow/scripts/place.tcl > $(@D)/place.log"
-	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/place.tcl > $(@D)/place.log 2>&1 \
-		|| { tail -40 $(@D)/place.log; rm -f $@; exit 1; }
-	grep -E '^(scan flops|chain|Design area|placed cells|worst slack|tns)' $(@D)/place.log
+	$(call run_stage,place,$(OPENROAD_RUN),^(scan flops|chain|Design area|placed cells|worst slack|tns))
 	$(MAKE) --no-print-directory layout_image DATABASE=$@ IMAGE=$(@D)/place.png
 
 # CLOCK TREE
@@ -182,11 +181,7 @@ $(STAMP_DIR)/cts: $(PLACE_ODB) flow/scripts/cts.tcl $(PNR_UTIL) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(CTS_ODB): $(STAMP_DIR)/cts
-	mkdir -p $(@D)
-	@echo "openroad flow/scripts/cts.tcl > $(@D)/cts.log"
-	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/cts.tcl > $(@D)/cts.log 2>&1 \
-		|| { tail -40 $(@D)/cts.log; rm -f $@; exit 1; }
-	grep -E '^(slow clock|balance|delay buffers|sram clock lead|clk_cfg trim|latency|port registers|clock slew|clock tree cells|cells from|setup|hold|cts stage)' $(@D)/cts.log
+	$(call run_stage,cts,$(OPENROAD_RUN),^(slow clock|balance|delay buffers|sram clock lead|clk_cfg trim|latency|port registers|clock slew|clock tree cells|cells from|setup|hold|cts stage))
 	$(MAKE) --no-print-directory layout_image DATABASE=$@ IMAGE=$(@D)/cts.png
 
 # GLOBAL ROUTE
@@ -211,11 +206,7 @@ $(STAMP_DIR)/grt: $(CTS_ODB) flow/scripts/grt.tcl $(PNR_UTIL) FORCE
 	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS))
 
 $(GRT_ODB): $(STAMP_DIR)/grt
-	mkdir -p $(@D)
-	@echo "openroad flow/scripts/grt.tcl > $(@D)/grt.log"
-	@$(PNR_ENV) $(OPENROAD_GUI_RUN) flow/scripts/grt.tcl > $(@D)/grt.log 2>&1 \
-		|| { tail -40 $(@D)/grt.log; rm -f $@; exit 1; }
-	grep -E '^(antenna|repair round|setup|hold|cells from|global route)' $(@D)/grt.log
+	$(call run_stage,grt,$(OPENROAD_GUI_RUN),^(antenna|repair round|setup|hold|cells from|global route))
 	cat $(@D)/overflow.txt
 
 # DETAILED ROUTE AND FILL
@@ -241,11 +232,7 @@ $(STAMP_DIR)/route: $(GRT_ODB) $(ROUTE_TECH_LEF) flow/scripts/route.tcl $(PNR_UT
 	$(call stamp,$(GRT_SETTINGS) $(ROUTE_SETTINGS))
 
 $(ROUTED_DEF): $(STAMP_DIR)/route
-	mkdir -p $(@D)
-	@echo "openroad flow/scripts/route.tcl > $(@D)/route.log"
-	@$(PNR_ENV) timeout 7200 openroad -no_init -no_splash -exit flow/scripts/route.tcl > $(@D)/route.log 2>&1 \
-		|| { tail -40 $(@D)/route.log; rm -f $@; exit 1; }
-	grep -E '^detailed route' $(@D)/route.log
+	$(call run_stage,route,$(OPENROAD_LONG_RUN),^detailed route)
 
 # TIMING ECO
 # The last slew, setup and hold misses of the extracted layout are repaired on the routed database,
@@ -262,21 +249,13 @@ $(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl $(PNR_UTIL) FORCE
 	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
 
 $(ECO_DEF): $(STAMP_DIR)/eco
-	mkdir -p $(@D)
-	@echo "openroad flow/scripts/eco.tcl > $(@D)/eco.log"
-	@$(PNR_ENV) timeout 7200 openroad -no_init -no_splash -exit flow/scripts/eco.tcl > $(@D)/eco.log 2>&1 \
-		|| { tail -40 $(@D)/eco.log; rm -f $@; exit 1; }
-	grep -E '^(before|after|slew|setup|hold|ECO|eco)' $(@D)/eco.log
+	$(call run_stage,eco,$(OPENROAD_LONG_RUN),^(before|after|slew|setup|hold|ECO|eco))
 
 $(STAMP_DIR)/final: $(ECO_DEF) flow/scripts/final.tcl $(PNR_UTIL) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(FINAL_ODB): $(STAMP_DIR)/final
-	mkdir -p $(@D)
-	@echo "openroad flow/scripts/final.tcl > $(@D)/final.log"
-	@$(PNR_ENV) $(OPENROAD_RUN) flow/scripts/final.tcl > $(@D)/final.log 2>&1 \
-		|| { tail -40 $(@D)/final.log; rm -f $@; exit 1; }
-	grep -Ei '^(total wire|wire length|setup|hold)' $(@D)/final.log
+	$(call run_stage,final,$(OPENROAD_RUN),^([Tt]otal wire|[Ww]ire length|setup|hold))
 	$(MAKE) --no-print-directory layout_image DATABASE=$@ IMAGE=$(@D)/final.png
 
 # GDS
