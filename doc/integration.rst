@@ -76,12 +76,14 @@ Views
    * - LEF
      - abstract with signal pins, supply pins and obstructions, up to M7
    * - Liberty
-     - timing model at the slow and fast corners
+     - timing model at the SS, TT and FF corners, one file each
    * - Netlist
-     - final Verilog netlist with the eight ``fakeregfile_128x64`` instances
+     - final Verilog netlist with the eight ``fakeregfile_128x64`` instances, with and without supply connections
    * - SPEF
      - parasitics extracted from the final layout
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
 
 Each Liberty view is written in a separate session, from constraints without the input driving cell. A session with both corners loaded would give the fast view the slow clock-to-output, and the driving cell would be counted twice at the cluster. The SRAMs' timing inside the views rests on their typical-only model and is an estimate.
+
+``make views`` writes all of them but the GDS into build/erft_aut/views; the GDS is build/erft_aut/final/final.gds. In run 008 the block met hold at FF by 1.2 ps in its own sign-off. A cluster that times the block flat, or from the views, should expect a few ps less and keep its own hold margin at the block's ports.
