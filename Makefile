@@ -71,7 +71,7 @@ ci: $(CI_STEPS)
 # verdict is FAIL or ERROR or if any own check fails. SIGNOFF OPEN, with every miss in
 # signoff/pending, passes.
 SIGNOFF_OUT := $(BUILD)/signoff/erft_aut
-SIGNOFF_STEPS := signoff_run checks checks_cases
+SIGNOFF_STEPS := signoff_run checks checks_cases floorplan_check_cases
 
 .PHONY: all signoff
 all: signoff views
