@@ -105,3 +105,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 29,242
      - 4,127.4
      - 008-eco-and-grid.rst
+   * - 009
+     - 8aabab3, ac7e49a
+     - make signoff from a clean checkout
+     - +37.0
+     - 0
+     - +12.4 SS, +1.2 FF
+     - 0
+     - drc pass, 0 router violations; routing check tool row
+     - 29,242
+     - 4,127.4
+     - 009-clean-make-signoff.rst

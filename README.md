@@ -8,7 +8,7 @@ The picture is the final layout of run 008 (commit a3c01cd): the SRAM field at t
 
 ## Targets and results
 
-Figures come from the runs in runs/ at the commits that the run table names. The whole sign-off of run 008 (`signoff run signoff/erft_aut.toml`, every check, both modes, SS, TT and FF) failed only on the routing check, which stands as a tool row in signoff/pending (see Status), and on two pending rows under which nothing failed any more and which were then removed. The block is not signed off: only SIGNOFF PASS is.
+Figures come from the runs in runs/ at the commits that the run table names. `make signoff` from a clean checkout (run 009: layout of commit 8aabab3, sign-off and own checks at commit ac7e49a) ended with SIGNOFF OPEN: 27 checks passed, and the routing check stands open as a tool row in signoff/pending (see Status). Every own check passed, and each failed on its bad input. Run 009's figures equal run 008's, whose runs the table names. The block is not signed off: only SIGNOFF PASS is.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,7 +49,7 @@ The core's height is 1.1991 times its width. The utilization measured on it is 4
 
 ## Status
 
-Closed: the RTL of every unit at eight lanes, the reference model, the testbench (twelve runs), mutants and coverage, the func and shift constraints, the seven-metal platform, synthesis, the floorplan, the power grid, placement with eight scan chains, the clock trees, global and detailed routing, the ECO stage, fill, the GDS and the hand-off views. `make signoff` builds the block to GDS and runs the whole signoff and the project's own checks.
+Closed: the whole sign-off apart from the routing tool row, with `make signoff` from a clean checkout (run 009). Also closed: the RTL of every unit at eight lanes, the reference model, the testbench (twelve runs), mutants and coverage, the func and shift constraints, the seven-metal platform, synthesis, the floorplan, the power grid, placement with eight scan chains, the clock trees, global and detailed routing, the ECO stage, fill, the GDS and the hand-off views. `make signoff` builds the block to GDS and runs the whole signoff and the project's own checks.
 
 Open:
 
@@ -57,7 +57,6 @@ Open:
 - Hold at FF is +1.2 ps after the ECO stage, which repaired to an 8 ps margin before its new route. A top that times the block flat may read a few ps less.
 - Mutant survivors in draws before run 008 (the default draw of that time and seed 2), with no test in the interface's terms: the SRAM enable's scan_mode term stuck at 1 (it acts only when scan_mode is 1, which the bench holds at 0 during traffic), the DONE read decode, and one bit of the request generator's descriptor count. No proof was run on them. The default draw of run 008 caught 30 of 30 and 20 of 20.
 - The locked limits give 92,000 cells, twice the specification's estimate of 46,000.
-- One `make signoff` from a clean checkout (run 009) is in progress.
 
 ## Targets of the Makefile
 
@@ -69,6 +68,8 @@ Open:
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `gds` | one stage and those before it; a stage runs again only when the checksums of its inputs or its settings change |
 | `make checks` | scan shift through every chain, four-state reset, GDS layers, SLVT share and the floorplan check, on `CHECKS_ODB` (the placed design by default) |
 | `make ci` | the test command below |
+
+From a clean checkout, `make signoff` took 42 minutes to the GDS and 56 minutes in all on this machine (run 009). `build/` may be a link to a cache folder; a stage whose inputs are unchanged is not run again.
 
 ## Layout of the repository
 
