@@ -307,7 +307,7 @@ $(VIEW_SDC_DIR)/erft_aut_func.sdc: constraints/erft_aut_func.sdc constraints/erf
 
 $(VIEWS_DIR)/erft_aut_%.lib: $(FINAL_ODB) $(VIEW_SDC_DIR)/erft_aut_func.sdc flow/scripts/views.tcl
 	mkdir -p $(@D)
-	@$(PNR_ENV) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC_DIR)/erft_aut_func.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	@$(PNR_ENV) VIEW=liberty VIEW_CORNER=$* FUNC_SDC=$(VIEW_SDC_DIR)/erft_aut_func.sdc VIEWS_DIR=$(VIEWS_DIR) \
 		$(OPENROAD_RUN) flow/scripts/views.tcl > $(@D)/liberty_$*.log 2>&1 \
 		|| { tail -40 $(@D)/liberty_$*.log; rm -f $@; exit 1; }
 	grep '^views:' $(@D)/liberty_$*.log
