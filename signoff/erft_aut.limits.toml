@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 92000
+cells = 51000
 
 [limits]
 ir_drop_pct = 2.5
@@ -57,3 +57,8 @@ output_ns = [0.0, 0.850]
 [[goal]]
 figure = "bench_limb_cycles"
 max = 16418
+
+[[goal]]
+figure = "die_area_um2"
+min = 12508.0
+max = 12508.3

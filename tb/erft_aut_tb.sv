@@ -13,6 +13,7 @@ module erft_aut_tb;
   localparam int ENABLE_SETTLE = 8;     // core edges from an enable change to a request that it allows
   localparam int ENABLE_REACH = 4;      // first core edge after a CTRL write whose start sees the new enable
   localparam int MAX_DESCRIPTORS = 512;
+  localparam int SCAN_WINDOW = 80;      // core edges of scan_mode in mid-traffic
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -352,12 +353,21 @@ module erft_aut_tb;
   logic [511:0] expect_data [$];
   logic [15:0]  expect_addr [$];
   int           expect_desc [$];
+  int           expect_first_in [$];    // edge of the first input beat of the beat's tile
+  int           tile_first_edge = 0;
   int           stale [65536];          // descriptor number plus one of a pending pass-1 write
   int           latency_min = 1000000;
   int           latency_max = 0;
   int           latency_count = 0;
   int           stress_edge = 0;        // latest edge with a stall or gap from the testbench
   int           dout_low_edge = 0;      // latest edge with dout_ready low
+
+  // SCAN MODE WINDOW
+  // scan_mode rises after edge scan_rise_edge and falls after scan_fall_edge.
+  int           scan_rise_edge = -1;
+  int           scan_fall_edge = -1;
+  int           scan_inside = 0;        // beats whose tile came and went under scan_mode
+  int           scan_across = 0;        // beats whose tile saw an edge of the window
 
   // RESET TRACKING
   int core_settle = 0;                  // edges since release, up to 2
@@ -505,6 +515,7 @@ module erft_aut_tb;
     expect_data.delete();
     expect_addr.delete();
     expect_desc.delete();
+    expect_first_in.delete();
     for (int row = 0; row < 65536; row++)
       stale[row] = 0;
   endtask
@@ -703,6 +714,7 @@ module erft_aut_tb;
       expect_addr.push_back(16'(d_dst[x] + ROWS * limb + row));
       expect_data.push_back(lanes);
       expect_desc.push_back(x);
+      expect_first_in.push_back(tile_first_edge);
     end
   endtask
 
@@ -723,6 +735,8 @@ module erft_aut_tb;
         `FAIL(("ERROR cycle %0d: descriptor %0d first input beat %0d edges after the last of descriptor %0d", cycle,
             x, cycle - d_last_in_edge[x - 1], x - 1))
     end
+    if (j % 8 == 0)
+      tile_first_edge = cycle;
     tile[j % 8] = din_data;
     if (j % 8 == 7)
       expect_tile(x, j / 8);
@@ -740,10 +754,23 @@ module erft_aut_tb;
   endtask
 
   // OUTPUT BEATS
+  // 0 for a beat clear of the scan window, 1 for one whose tile entered and
+  // left inside it, 2 for one whose tile saw an edge of it. Every lane of a
+  // beat in class 1 went into the tile buffer and out again with the SRAM
+  // enables held off, so none may hold the model's residue.
+  function automatic int scan_class(input int first_in);
+    if (scan_rise_edge < 0 || cycle <= scan_rise_edge || first_in > scan_fall_edge)
+      return 0;
+    if (first_in > scan_rise_edge + 1 && cycle < scan_fall_edge - 1)
+      return 1;
+    return 2;
+  endfunction
+
   task automatic output_taken();
     logic [15:0]  addr;
     logic [511:0] data;
     int           x;
+    int           window;
     if (expect_addr.size() == 0) begin
       `FAIL(("ERROR cycle %0d: output beat to row %04h with none expected", cycle, dout_addr))
       return;
@@ -751,8 +778,19 @@ module erft_aut_tb;
     addr = expect_addr.pop_front();
     data = expect_data.pop_front();
     x = expect_desc.pop_front();
+    window = scan_class(expect_first_in.pop_front());
     if (dout_addr !== addr) begin
       `FAIL(("ERROR cycle %0d: descriptor %0d output %0d: row %04h, expected %04h", cycle, x, d_out[x], dout_addr, addr))
+    end else if (window == 1) begin
+      scan_inside = scan_inside + 1;
+      for (int lane = 0; lane < 8; lane++)
+        if (dout_data[64 * lane +: 64] === data[64 * lane +: 64]) begin
+          `FAIL(("ERROR cycle %0d: descriptor %0d output %0d row %04h lane %0d passed the tile buffer under scan_mode intact", cycle,
+              x, d_out[x], addr, lane))
+          break;
+        end
+    end else if (window == 2) begin
+      scan_across = scan_across + 1;
     end else if (dout_data !== data) begin
       for (int lane = 0; lane < 8; lane++)
         if (dout_data[64 * lane +: 64] !== data[64 * lane +: 64]) begin
@@ -1817,6 +1855,37 @@ module erft_aut_tb;
     for (int lead = ENABLE_REACH; lead >= ENABLE_REACH - 1; lead--)
       enable_lead(x[0], lead);
     wait_idle(9000);
+    in_flight();
+  endtask
+
+  // The second of two descriptors starts while the first still has beats in
+  // the tile buffer, and the output is then held, so both are in flight with
+  // the queue empty and STATUS must still read busy. A pass 2 queued behind
+  // them must wait for the output of both.
+  task automatic in_flight();
+    int          g;
+    int          x [3];
+    logic [15:0] salt;
+    g = random_g();
+    salt = 16'(random_below(65536));
+    fill(salt, region(2), ROWS);
+    x[0] = submit(make_desc(random_g(), 1, 0, region(0), region(1)));
+    x[1] = submit(make_desc(g, 1, 0, region(2), region(3)));
+    wait_started(x[1], 20000);
+    pad_dout_mode = 1;
+    tick(100);
+    if (d_out[x[0]] == d_total[x[0]] || d_count != started)
+      `FAIL(("ERROR cycle %0d: set-up: descriptor %0d finished or the queue not empty", cycle, x[0]))
+    expect_reg(STATUS, 32'h1);
+    x[2] = submit(make_desc(g, 1, 1, region(3), region(4)));
+    tick(100);
+    expect_reg(STATUS, 32'h11);
+    pad_dout_mode = 4;
+    wait_done(x[0], 20000);
+    expect_reg(STATUS, 32'h11);
+    pad_dout_mode = 0;
+    wait_idle(20000);
+    check_automorphism(g, 1, region(2), region(4), salt);
   endtask
 
   // The descriptor after current is due to start on edge k, that of the last
@@ -1970,6 +2039,40 @@ module erft_aut_tb;
       axi_read(8'(a), data);
     expect_reg(ERROR, 32'h7);
     wait_idle(20000);
+    done_decode();
+  endtask
+
+  // DONE steps through counts 4 to 11, and ERROR is set to a pattern unlike
+  // the count's low bits, so a read that the decode sends to a neighbour or
+  // merges with one gives a wrong word. Each count is read at all four byte
+  // addresses of DONE, beside reads of ERROR, STATUS and CTRL and of unmapped
+  // words that share DONE's low address bits.
+  task automatic done_decode();
+    logic [7:0] around [8];
+    around = '{8'h1C, 8'h2C, 8'h4C, 8'h8C, 8'hCC, 8'hFC, 8'h10, 8'h3F};
+    for (int count = 4; count <= 11; count++) begin
+      int x;
+      int flags;
+      logic [31:0] data;
+      x = submit(make_desc(random_g(), 1, 0, region(count), region(count + 3)));
+      wait_done(x, 9000);
+      flags = ~count & 7;
+      clear_errors();
+      if (flags[0])
+        void'(submit(make_desc(4, 1, 0, 0, 0)));
+      if (flags[1])
+        void'(submit(make_desc(5, 0, 0, 0, 0)));
+      if (flags[2])
+        void'(submit(make_desc(5, 1, 0, 0, 0) | (64'd1 << 21)));
+      tick(4 * SETTLE);
+      for (int a = 0; a < 16; a++)
+        axi_read(8'(a), data);
+      for (int k = 0; k < 8; k++)
+        axi_read(around[k], data);
+      expect_reg(DONE, 32'(count));
+      expect_reg(8'h0E, 32'(count));
+      expect_reg(ERROR, 32'(flags));
+    end
   endtask
 
   // TEST: CORE RESET
@@ -2458,6 +2561,38 @@ module erft_aut_tb;
           last_ar_edge, cfg_leave_edge + 2))
   endtask
 
+  // SCAN MODE IN TRAFFIC
+  // With both resets high, scan_mode only holds the SRAM enables off, so the
+  // control runs on and the tiles that pass through the buffer meanwhile lose
+  // their rows. Pass 2 reads what pass 1 wrote, and its beats must follow the
+  // model from those rows, as must every beat clear of the window.
+  task automatic scan_traffic();
+    int          g;
+    int          first;
+    int          second;
+    logic [15:0] salt;
+    wait_idle(20000);
+    g = random_g();
+    salt = 16'(random_below(65536));
+    fill(salt, region(5), ROWS);
+    first = submit(make_desc(g, 1, 0, region(5), region(6)));
+    second = submit(make_desc(g, 1, 1, region(6), region(7)));
+    wait_inputs(first, 1000 + random_below(6000), 9000);
+    scan_rise_edge = cycle;
+    scan_fall_edge = cycle + SCAN_WINDOW;
+    scan_mode = 1'b1;
+    tick(SCAN_WINDOW);
+    scan_mode = 1'b0;
+    wait_done(second, 20000);
+    $display("scan_mode from edge %0d to %0d: %0d output beats inside, %0d across its edges", scan_rise_edge + 1,
+        scan_fall_edge, scan_inside, scan_across);
+    if (scan_inside < 24)
+      `FAIL(("ERROR cycle %0d: set-up: %0d output beats inside the scan window, expected 24 or more", cycle, scan_inside))
+    if (d_first_in_edge[second] <= scan_fall_edge)
+      `FAIL(("ERROR cycle %0d: set-up: pass 2 began before the scan window closed", cycle))
+    run_pair(random_g(), 1, region(0), region(1), region(2), 40000);
+  endtask
+
   // TEST: BOTH RESETS
   task automatic test_reset_both();
     int x [3];
@@ -2535,6 +2670,10 @@ module erft_aut_tb;
       `FAIL(("ERROR cycle %0d: command held through the scan exit not completed", cycle))
     tick(2 * SETTLE);
     expect_reg(DONE, 32'd3);
+
+    scan_traffic();
+    tick(2 * SETTLE);
+    expect_reg(DONE, 32'd7);
   endtask
 
   // TEST: RANDOM MIX
@@ -2665,11 +2804,11 @@ module erft_aut_tb;
       "stalls":      max_cycles = 400000;
       "errors":      max_cycles = 60000;
       "limbs7":      max_cycles = 220000;
-      "queue":       max_cycles = 100000;
-      "axi":         max_cycles = 40000;
+      "queue":       max_cycles = 140000;
+      "axi":         max_cycles = 120000;
       "reset_core":  max_cycles = 200000;
       "reset_cfg":   max_cycles = 100000;
-      "reset_both":  max_cycles = 60000;
+      "reset_both":  max_cycles = 100000;
       "random":      max_cycles = 140000;
       default:       max_cycles = 1000;
     endcase
