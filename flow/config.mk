@@ -4,7 +4,10 @@ export PLATFORM = asap7
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 DESIGN_JSON := $(PROJECT_DIR)/design.json
-design_field = $(shell python3 -c 'import json, sys; print(eval(sys.argv[1], {}, json.load(open(sys.argv[2]))))' '$(1)' $(DESIGN_JSON))
+
+# ORFS expands every variable once without arguments to list them for its issue reports, so the
+# lookup runs Python only when it is given a field.
+design_field = $(if $(1),$(shell python3 -c 'import json, sys; print(eval(sys.argv[1], {}, json.load(open(sys.argv[2]))))' '$(1)' $(DESIGN_JSON)))
 
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(call design_field," ".join(files)))
 export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_DIR)/,$(call design_field," ".join(inc)))

@@ -16,8 +16,8 @@ CHECKS_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 SRAM_MODEL := rtl/models/fakeregfile_128x64.sv
 SLVT_MAX_SHARE := 0.32
 
-.PHONY: checks scan_shift xprop gds_layers design_figures checks_cases
-checks: scan_shift xprop gds_layers design_figures
+.PHONY: checks scan_shift xprop gds_layers design_figures route_drc checks_cases
+checks: scan_shift xprop gds_layers design_figures route_drc
 
 # SCAN SHIFT
 scan_shift:
@@ -47,6 +47,17 @@ design_figures:
 	@$(FLOORPLAN_CHECK_ENV) CHECK_ODB=$(CHECKS_ODB) $(OPENROAD_RUN) flow/checks/floorplan_check.tcl \
 		> $(CHECKS_STAGE)/floorplan_check.log 2>&1; status=$$?; cat $(CHECKS_STAGE)/floorplan_check.log; exit $$status
 
+# ROUTER DRC
+# The router's own checker on the layout's DEF, read into the router's copy of the technology
+ROUTE_DRC_THREADS := 4
+ROUTE_DRC_RUN = $(PNR_BASE_ENV) DRC_THREADS=$(ROUTE_DRC_THREADS) $(OPENROAD_RUN) flow/checks/route_drc.tcl
+
+route_drc: $(ROUTE_TECH_LEF)
+	mkdir -p $(CHECKS_STAGE)
+	@CHECK_DEF=$(basename $(CHECKS_ODB)).def DRC_REPORT=$(CHECKS_STAGE)/route_drc.rpt $(ROUTE_DRC_RUN) \
+		> $(CHECKS_STAGE)/route_drc.log 2>&1; status=$$?; \
+		grep '^route_drc:' $(CHECKS_STAGE)/route_drc.log || tail -20 $(CHECKS_STAGE)/route_drc.log; exit $$status
+
 # BAD INPUTS
 # Each check must fail on its case in tests/cases with the given message.
 CASES_DIR := $(CHECKS_DIR)/cases
@@ -57,7 +68,7 @@ expect_failure = log=$(CASES_DIR)/$(1).log; \
 	grep -F "$(2)" $$log || { echo "$(1): no '$(2)' in $$log"; tail -20 $$log; exit 1; }; \
 	echo "$(1): failed as it must"
 
-checks_cases:
+checks_cases: $(ROUTE_TECH_LEF)
 	mkdir -p $(CASES_DIR)
 	@GOOD_ODB=$(CHECKS_ODB) CHECK_ODB=$(CASES_DIR)/scan_shift_se_low.odb $(OPENROAD_RUN) tests/cases/scan_shift_se_low.tcl \
 		> $(CASES_DIR)/scan_shift_se_low.make.log 2>&1 || { cat $(CASES_DIR)/scan_shift_se_low.make.log; exit 1; }
@@ -81,3 +92,8 @@ checks_cases:
 		> $(CASES_DIR)/design_figures_slvt.make.log 2>&1 || { cat $(CASES_DIR)/design_figures_slvt.make.log; exit 1; }
 	@$(call expect_failure,design_figures_slvt,FAIL: SLVT share,CHECK_ODB=$(CASES_DIR)/design_figures_slvt.odb \
 		SLVT_MAX_SHARE=$(SLVT_MAX_SHARE) $(OPENROAD_RUN) signoff/scripts/design_figures.tcl)
+	@$(PNR_BASE_ENV) GOOD_DEF=$(basename $(CHECKS_ODB)).def CHECK_DEF=$(CASES_DIR)/route_drc_short.def \
+		$(OPENROAD_RUN) tests/cases/route_drc_short.tcl > $(CASES_DIR)/route_drc_short.make.log 2>&1 \
+		|| { cat $(CASES_DIR)/route_drc_short.make.log; exit 1; }
+	@$(call expect_failure,route_drc_short,route_drc: Short,CHECK_DEF=$(CASES_DIR)/route_drc_short.def \
+		DRC_REPORT=$(CASES_DIR)/route_drc_short.rpt $(ROUTE_DRC_RUN))
