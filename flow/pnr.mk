@@ -76,24 +76,31 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# $(call run_stage,NAME,RUNNER,PATTERN): the recipe of a stage that runs flow/scripts/NAME.tcl,
-# keeps its log beside the output, removes the output if the script fails, and prints the log's
-# summary lines
+# The platform's own stamp holds the checksum of its edited files, so that every stage reruns
+# when a run-time copy of the kit changes.
+PLATFORM_STAMP := $(PLATFORM_DIR)/stamp
+$(PLATFORM_STAMP): platform ;
+
+# $(call run_stage,NAME,RUNNER,PATTERN[,LOG]): the recipe of a stage that runs flow/scripts/NAME.tcl,
+# keeps its log beside the output (NAME.log or LOG.log), removes the output if the script fails,
+# and prints the log's summary lines
 OPENROAD_LONG_RUN := timeout 7200 openroad -no_init -no_splash -exit
 define run_stage
 mkdir -p $(@D)
-@echo "openroad flow/scripts/$(1).tcl > $(@D)/$(1).log"
-@$(PNR_ENV) $(2) flow/scripts/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; rm -f $@; exit 1; }
-grep -E '$(3)' $(@D)/$(1).log
+@echo "openroad flow/scripts/$(1).tcl > $(@D)/$(or $(4),$(1)).log"
+@$(PNR_ENV) $(2) flow/scripts/$(1).tcl > $(@D)/$(or $(4),$(1)).log 2>&1 \
+	|| { tail -40 $(@D)/$(or $(4),$(1)).log; rm -f $@; exit 1; }
+grep -E '$(3)' $(@D)/$(or $(4),$(1)).log
 endef
 
 # FLOORPLAN
 # The SRAM halo is 20 sites by 2 rows. A channel holds one scan flop per SRAM signal pin and five
 # hold buffers per SRAM input at half density.
+# The outline is fixed at RTL freeze. doc/plan.rst derives it from 48% utilization at an aspect of
+# 1.2, and the floorplan check holds the core to it.
 FLOORPLAN_SETTINGS = \
-	CORE_UTILIZATION=0.48 \
-	CORE_ASPECT_RATIO=1.2 \
-	CORE_MARGIN_LATTICES=1 \
+	DIE_AREA="0 0 102.492 122.040" \
+	CORE_AREA="2.160 2.160 100.332 119.880" \
 	TAP_DISTANCE=25 \
 	MACRO_HALO_X=1.08 \
 	MACRO_HALO_Y=0.54 \
@@ -110,7 +117,7 @@ FLOORPLAN_SETTINGS = \
 .PHONY: floorplan
 floorplan: $(FLOORPLAN_ODB)
 
-$(STAMP_DIR)/floorplan: $(SYNTH_NETLIST) flow/scripts/floorplan.tcl $(PNR_UTIL) FORCE
+$(STAMP_DIR)/floorplan: $(SYNTH_NETLIST) flow/scripts/floorplan.tcl $(PNR_UTIL) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan
@@ -128,7 +135,7 @@ PDN_SETTINGS = \
 .PHONY: pdn
 pdn: $(PDN_ODB)
 
-$(STAMP_DIR)/pdn: $(FLOORPLAN_ODB) flow/scripts/pdn.tcl $(PNR_UTIL) FORCE
+$(STAMP_DIR)/pdn: $(FLOORPLAN_ODB) flow/scripts/pdn.tcl $(PNR_UTIL) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(PDN_SETTINGS))
 
 $(PDN_ODB): $(STAMP_DIR)/pdn
@@ -145,7 +152,7 @@ PLACE_SETTINGS = \
 .PHONY: place
 place: $(PLACE_ODB)
 
-$(STAMP_DIR)/place: $(PDN_ODB) flow/scripts/place.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) FORCE
+$(STAMP_DIR)/place: $(PDN_ODB) flow/scripts/place.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(PLACE_ODB): $(STAMP_DIR)/place
@@ -177,7 +184,7 @@ CTS_SETTINGS = \
 .PHONY: cts
 cts: $(CTS_ODB)
 
-$(STAMP_DIR)/cts: $(PLACE_ODB) flow/scripts/cts.tcl $(PNR_UTIL) FORCE
+$(STAMP_DIR)/cts: $(PLACE_ODB) flow/scripts/cts.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(CTS_ODB): $(STAMP_DIR)/cts
@@ -202,7 +209,7 @@ OPENROAD_GUI_RUN := QT_QPA_PLATFORM=offscreen timeout 3600 openroad -gui -no_ini
 .PHONY: grt
 grt: $(GRT_ODB)
 
-$(STAMP_DIR)/grt: $(CTS_ODB) flow/scripts/grt.tcl $(PNR_UTIL) FORCE
+$(STAMP_DIR)/grt: $(CTS_ODB) flow/scripts/grt.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS))
 
 $(GRT_ODB): $(STAMP_DIR)/grt
@@ -228,7 +235,7 @@ $(ROUTE_TECH_LEF): $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 .PHONY: route
 route: $(FINAL_ODB)
 
-$(STAMP_DIR)/route: $(GRT_ODB) $(ROUTE_TECH_LEF) flow/scripts/route.tcl $(PNR_UTIL) FORCE
+$(STAMP_DIR)/route: $(GRT_ODB) $(ROUTE_TECH_LEF) flow/scripts/route.tcl $(PNR_UTIL) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(GRT_SETTINGS) $(ROUTE_SETTINGS))
 
 $(ROUTED_DEF): $(STAMP_DIR)/route
@@ -245,13 +252,13 @@ ECO_SETTINGS = \
 .PHONY: eco
 eco: $(ECO_DEF)
 
-$(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl $(PNR_UTIL) FORCE
+$(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
 
 $(ECO_DEF): $(STAMP_DIR)/eco
 	$(call run_stage,eco,$(OPENROAD_LONG_RUN),^(before|after|slew|setup|hold|ECO|eco))
 
-$(STAMP_DIR)/final: $(ECO_DEF) flow/scripts/final.tcl $(PNR_UTIL) FORCE
+$(STAMP_DIR)/final: $(ECO_DEF) flow/scripts/final.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(FINAL_ODB): $(STAMP_DIR)/final
@@ -266,7 +273,7 @@ GDS_CELLS := $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=
 .PHONY: gds
 gds: $(FINAL_GDS)
 
-$(STAMP_DIR)/gds: $(FINAL_ODB) flow/scripts/gds.py FORCE
+$(STAMP_DIR)/gds: $(FINAL_ODB) flow/scripts/gds.py $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(GDS_CELLS))
 
 $(FINAL_GDS): $(STAMP_DIR)/gds
@@ -280,17 +287,24 @@ $(FINAL_GDS): $(STAMP_DIR)/gds
 	cat $(@D)/gds.log
 
 # HAND-OFF VIEWS
-# The abstract LEF, the netlists with and without supplies, a Liberty model for each corner, each
-# written in a session of its own, the final SPEF and the SDC of both modes. The models are timed
-# from a run-time copy of the SDC without the driving cell.
+# The abstract LEF, the netlists with and without supplies, the timing models of each corner, the
+# final SPEF and the SDC of both modes. Each corner's models are written in a session of their own,
+# from a run-time copy of the SDC without the driving cell, which the session adds back for the
+# values that it measures on the flat block. The SDC is written back from a session that has read
+# the constraints as the flow reads them, so that it needs neither the sign-off install nor the
+# constraints folder. make views then reads every view back and runs the bad-view cases.
 VIEWS_DIR := $(WORK_HOME)/views
-VIEW_SDC_DIR := $(VIEWS_DIR)/model_sdc
+VIEW_SDC_DIR := $(WORK_HOME)/view_sdc
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_FILES = $(VIEWS_DIR)/erft_aut.lef $(VIEWS_DIR)/erft_aut.spef $(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%.lib) \
+	$(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%_min.lib) $(VIEW_MODES:%=$(VIEWS_DIR)/erft_aut_%.sdc)
 
 .PHONY: views
-views: $(VIEWS_DIR)/erft_aut.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%.lib)
-	cp constraints/erft_aut_func.sdc constraints/erft_aut_shift.sdc constraints/erft_aut_common.sdc $(VIEWS_DIR)/
-	cp $(basename $(FINAL_ODB)).spef $(VIEWS_DIR)/erft_aut.spef
+views: $(VIEW_FILES)
+	rm -rf $(VIEWS_DIR)/model_sdc $(VIEWS_DIR)/erft_aut_common.sdc
+	$(MAKE) --no-print-directory views_check
+	$(MAKE) --no-print-directory views_check_cases
 	ls $(VIEWS_DIR)
 
 $(VIEWS_DIR)/erft_aut.lef: $(FINAL_ODB) flow/scripts/views.tcl
@@ -299,18 +313,152 @@ $(VIEWS_DIR)/erft_aut.lef: $(FINAL_ODB) flow/scripts/views.tcl
 		|| { tail -40 $(@D)/abstract.log; rm -f $@; exit 1; }
 	grep '^views:' $(@D)/abstract.log
 
+$(VIEWS_DIR)/erft_aut.spef: $(FINAL_ODB)
+	mkdir -p $(@D)
+	cp $(basename $(FINAL_ODB)).spef $@
+
+# The reference pins of the port budgets are chosen over all corners of the views at once.
+$(VIEW_MODES:%=$(VIEWS_DIR)/erft_aut_%.sdc): $(VIEWS_DIR)/erft_aut_%.sdc: $(FINAL_ODB) constraints/erft_aut_%.sdc \
+		constraints/erft_aut_common.sdc flow/scripts/views.tcl $(PNR_UTIL)
+	mkdir -p $(@D)
+	@$(PNR_ENV) VIEW=sdc VIEW_MODE=$* VIEW_CORNERS="$(VIEW_CORNERS)" FUNC_SDC=constraints/erft_aut_$*.sdc \
+		VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD_RUN) flow/scripts/views.tcl > $(@D)/sdc_$*.log 2>&1 \
+		|| { tail -40 $(@D)/sdc_$*.log; rm -f $@; exit 1; }
+	grep '^views:' $(@D)/sdc_$*.log
+
 $(VIEW_SDC_DIR)/erft_aut_func.sdc: constraints/erft_aut_func.sdc constraints/erft_aut_common.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' constraints/erft_aut_common.sdc > $(@D)/erft_aut_common.sdc
+	grep '^set_driving_cell' constraints/erft_aut_common.sdc > $(@D)/erft_aut_drivers.sdc || { rm -f $@; exit 1; }
 	sed 's|^source constraints/erft_aut_common.sdc|source $(@D)/erft_aut_common.sdc|' $< > $@
 	grep -q '^source $(@D)/erft_aut_common.sdc' $@ || { rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/erft_aut_%.lib: $(FINAL_ODB) $(VIEW_SDC_DIR)/erft_aut_func.sdc flow/scripts/views.tcl
+# Each session writes the main view and then the early view beside it.
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%.lib): $(VIEWS_DIR)/erft_aut_%.lib: $(FINAL_ODB) $(VIEW_SDC_DIR)/erft_aut_func.sdc \
+		flow/scripts/views.tcl $(PNR_UTIL)
 	mkdir -p $(@D)
-	@$(PNR_ENV) VIEW=liberty VIEW_CORNER=$* FUNC_SDC=$(VIEW_SDC_DIR)/erft_aut_func.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	@$(PNR_ENV) VIEW=liberty VIEW_CORNER=$* FUNC_SDC=$(VIEW_SDC_DIR)/erft_aut_func.sdc \
+		DRIVER_SDC=$(VIEW_SDC_DIR)/erft_aut_drivers.sdc VIEWS_DIR=$(VIEWS_DIR) \
 		$(OPENROAD_RUN) flow/scripts/views.tcl > $(@D)/liberty_$*.log 2>&1 \
-		|| { tail -40 $(@D)/liberty_$*.log; rm -f $@; exit 1; }
+		|| { tail -40 $(@D)/liberty_$*.log; rm -f $@ $(@D)/erft_aut_$*_min.lib; exit 1; }
 	grep '^views:' $(@D)/liberty_$*.log
+
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%_min.lib): $(VIEWS_DIR)/erft_aut_%_min.lib: $(VIEWS_DIR)/erft_aut_%.lib
+	@test -f $@ || { echo "no $@ beside $<"; rm -f $<; exit 1; }
+
+# VIEWS CHECK
+# The views are read back without the flow's setup. The abstract goes into the seven-metal
+# technology with the cell LEFs. Each mode's SDC is read on the flat block at all corners and must
+# give every port's arrival or required time and every group's worst slack of the constraints
+# within VIEWS_SDC_TOLERANCE (ps), which allows for the four decimals that write_sdc keeps.
+# Each corner's Liberty views are timed in OpenSTA in a top that holds the block alone, under the
+# functional SDC, and each group's worst slack must agree with the flat block's at that corner
+# within VIEWS_SLACK_TOLERANCE (ps). The driving cell at the top sees the view's one pin
+# capacitance, where the flat block's timer takes the low end of the pin buffer's capacitance
+# range for early arrivals. At SS that moves the early clock edge at the block by 1.4 ps and a
+# data input by 0.3 ps, and the load interpolation at 4 fF adds less than 0.1 ps, so the bound is
+# 1.8 ps. The check builds nothing and fails on a view that is not there.
+VIEWS_CHECK_DIR := $(WORK_HOME)/check/views
+VIEWS_SDC_TOLERANCE := 0.01
+VIEWS_SLACK_TOLERANCE := 2.0
+VIEWS_CHECK_GROUPS := cmd din dout axil
+STA_RUN := timeout 3600 sta -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# $(call views_flat,MODE,CORNERS,SDC,NAME): the flat block's figures in $(VIEWS_CHECK_DIR)/NAME.fig,
+# SDC being a file or "constraints"
+views_flat = $(PNR_ENV) FUNC_SDC=constraints/erft_aut_$(1).sdc CHECK_CORNERS="$(2)" CHECK_SDC=$(3) \
+	FIGURES=$(VIEWS_CHECK_DIR)/$(4).fig CHECK_WRITTEN_SDC=$(VIEWS_CHECK_DIR)/$(4).sdc \
+	$(OPENROAD_RUN) flow/checks/views_flat.tcl > $(VIEWS_CHECK_DIR)/$(4).log 2>&1 \
+	|| { tail -20 $(VIEWS_CHECK_DIR)/$(4).log; exit 1; }
+
+# $(call views_top,CORNER,VIEWS,NAME): the top's figures in $(VIEWS_CHECK_DIR)/NAME.fig
+views_top = $(PNR_ENV) CHECK_CORNER=$(1) VIEWS_DIR=$(2) VIEW_SDC=$(VIEWS_DIR)/erft_aut_func.sdc \
+	FLAT_FIGURES=$(VIEWS_CHECK_DIR)/flat_$(1).fig TOP_DIR=$(VIEWS_CHECK_DIR)/$(3) \
+	FIGURES=$(VIEWS_CHECK_DIR)/$(3).fig $(STA_RUN) flow/checks/views_top.tcl > $(VIEWS_CHECK_DIR)/$(3).log 2>&1 \
+	|| { tail -20 $(VIEWS_CHECK_DIR)/$(3).log; exit 1; }
+
+# $(call views_compare,LOG,SETTINGS): a comparison of figures, with its log printed
+views_compare = $(2) $(OPENROAD_RUN) flow/checks/views_compare.tcl > $(1) 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(1); exit $$status
+
+.PHONY: views_check views_lef_check views_sdc_check views_liberty_check views_check_cases
+views_check: views_lef_check views_sdc_check views_liberty_check
+
+views_lef_check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@$(PNR_ENV) CHECK_LEF=$(VIEWS_DIR)/erft_aut.lef $(OPENROAD_RUN) flow/checks/views_lef.tcl \
+		> $(VIEWS_CHECK_DIR)/lef.log 2>&1; status=$$?; grep -E '^(pass|FAIL|views_lef)' $(VIEWS_CHECK_DIR)/lef.log \
+		|| tail -20 $(VIEWS_CHECK_DIR)/lef.log; exit $$status
+
+views_sdc_check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@for mode in $(VIEW_MODES); do \
+		test -f $(VIEWS_DIR)/erft_aut_$$mode.sdc || { echo "views_check: FAIL: no $(VIEWS_DIR)/erft_aut_$$mode.sdc"; exit 1; }; \
+		$(call views_flat,$$mode,$(VIEW_CORNERS),constraints,sdc_$${mode}_constraints); \
+		$(call views_flat,$$mode,$(VIEW_CORNERS),$(VIEWS_DIR)/erft_aut_$$mode.sdc,sdc_$${mode}_views); \
+		( $(call views_compare,$(VIEWS_CHECK_DIR)/sdc_$$mode.log,COMPARE=sdc CHECK_MODE=$$mode \
+			TOLERANCE=$(VIEWS_SDC_TOLERANCE) REFERENCE_FIGURES=$(VIEWS_CHECK_DIR)/sdc_$${mode}_constraints.fig \
+			CHECK_FIGURES=$(VIEWS_CHECK_DIR)/sdc_$${mode}_views.fig \
+			REFERENCE_WRITTEN_SDC=$(VIEWS_CHECK_DIR)/sdc_$${mode}_constraints.sdc \
+			CHECK_WRITTEN_SDC=$(VIEWS_CHECK_DIR)/sdc_$${mode}_views.sdc) ) || exit 1; \
+	done
+
+views_liberty_check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+		for file in $(VIEWS_DIR)/erft_aut_$$corner.lib $(VIEWS_DIR)/erft_aut_$${corner}_min.lib $(VIEWS_DIR)/erft_aut.v \
+			$(VIEWS_DIR)/erft_aut_func.sdc; do \
+			test -f $$file || { echo "views_check: FAIL: no $$file"; exit 1; }; \
+		done; \
+		$(call views_flat,func,$$corner,$(VIEWS_DIR)/erft_aut_func.sdc,flat_$$corner); \
+		$(call views_top,$$corner,$(VIEWS_DIR),top_$$corner); \
+		( $(call views_compare,$(VIEWS_CHECK_DIR)/liberty_$$corner.log,COMPARE=liberty CHECK_CORNER=$$corner \
+			CHECK_GROUPS="$(VIEWS_CHECK_GROUPS)" TOLERANCE=$(VIEWS_SLACK_TOLERANCE) \
+			FLAT_FIGURES=$(VIEWS_CHECK_DIR)/flat_$$corner.fig TOP_FIGURES=$(VIEWS_CHECK_DIR)/top_$$corner.fig) ) || exit 1; \
+	done
+
+# VIEWS CHECK CASES
+# Each case spoils a good view in one way (tests/cases/NAME.tcl writes it into its own folder),
+# and the check named after it must fail with the given message. The cases reuse the good views'
+# figures of views_check and make them when they are missing.
+VIEWS_CASES := \
+	views_lef_pin_moved:lef:"FAIL: 1 pins off their edge or layer din_data[70]" \
+	views_liberty_ss_as_ff:liberty_FF:"FAIL: FF cmd input setup" \
+	views_sdc_delay_changed:sdc_func:"FAIL: func SS input arrivals"
+
+views_check_cases:
+	mkdir -p $(VIEWS_CHECK_DIR)/cases
+	@test -f $(VIEWS_CHECK_DIR)/flat_FF.fig || { $(call views_flat,func,FF,$(VIEWS_DIR)/erft_aut_func.sdc,flat_FF); }
+	@test -f $(VIEWS_CHECK_DIR)/sdc_func_constraints.fig || \
+		{ $(call views_flat,func,$(VIEW_CORNERS),constraints,sdc_func_constraints); }
+	@for entry in $(VIEWS_CASES); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; check=$${rest%%:*}; expected=$${rest#*:}; \
+		work=$(VIEWS_CHECK_DIR)/cases/$$name; rm -rf $$work; mkdir -p $$work; \
+		GOOD_VIEWS=$(VIEWS_DIR) CASE_DIR=$$work $(OPENROAD_RUN) tests/cases/$$name.tcl > $$work/case.log 2>&1 \
+			|| { cat $$work/case.log; exit 1; }; \
+		log=$$work/check.log; \
+		case $$check in \
+			lef) $(PNR_ENV) CHECK_LEF=$$work/erft_aut.lef $(OPENROAD_RUN) flow/checks/views_lef.tcl > $$log 2>&1;; \
+			liberty_*) corner=$${check#liberty_}; \
+				$(call views_top,$$corner,$$work,cases/$$name/top); \
+				COMPARE=liberty CHECK_CORNER=$$corner CHECK_GROUPS="$(VIEWS_CHECK_GROUPS)" \
+					TOLERANCE=$(VIEWS_SLACK_TOLERANCE) FLAT_FIGURES=$(VIEWS_CHECK_DIR)/flat_$$corner.fig \
+					TOP_FIGURES=$(VIEWS_CHECK_DIR)/cases/$$name/top.fig \
+					$(OPENROAD_RUN) flow/checks/views_compare.tcl > $$log 2>&1;; \
+			sdc_*) mode=$${check#sdc_}; \
+				$(call views_flat,$$mode,$(VIEW_CORNERS),$$work/erft_aut_$$mode.sdc,cases/$$name/flat); \
+				COMPARE=sdc CHECK_MODE=$$mode TOLERANCE=$(VIEWS_SDC_TOLERANCE) \
+					REFERENCE_FIGURES=$(VIEWS_CHECK_DIR)/sdc_$${mode}_constraints.fig \
+					CHECK_FIGURES=$(VIEWS_CHECK_DIR)/cases/$$name/flat.fig \
+					REFERENCE_WRITTEN_SDC=$(VIEWS_CHECK_DIR)/sdc_$${mode}_constraints.sdc \
+					CHECK_WRITTEN_SDC=$(VIEWS_CHECK_DIR)/cases/$$name/flat.sdc \
+					$(OPENROAD_RUN) flow/checks/views_compare.tcl > $$log 2>&1;; \
+			*) echo "$$name: no check $$check"; exit 1;; \
+		esac \
+		&& { echo "$$name: the check passed a bad view"; exit 1; }; \
+		grep -F "$$expected" $$log || { echo "$$name: no '$$expected' in $$log"; tail -20 $$log; exit 1; }; \
+		echo "$$name: failed as it must"; \
+	done
 
 # PICTURES
 .PHONY: layout_image
@@ -325,12 +473,15 @@ layout_image:
 # good database in one way, and the check must fail on it with the given message.
 CHECK_DIR := $(WORK_HOME)/check
 FLOORPLAN_CHECK_ENV = $(PNR_ENV) \
+	CORE_UTILIZATION=0.48 \
+	CORE_ASPECT_RATIO=1.2 \
 	UTILIZATION_TOLERANCE=0.005 \
 	ASPECT_TOLERANCE=0.01 \
 	MIN_CHANNEL=14
 CHECK_CASES := \
 	floorplan_sram_r90:"FAIL: bank 2 orientation R90" \
-	floorplan_pin_moved:"FAIL: 1 ports off their edge din_data[70]"
+	floorplan_pin_moved:"FAIL: 1 ports off their edge din_data[70]" \
+	floorplan_die_grown:"FAIL: die 102.924 x 122.040 um"
 
 .PHONY: floorplan_check floorplan_check_cases
 floorplan_check: $(PLACE_ODB)

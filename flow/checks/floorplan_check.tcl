@@ -81,6 +81,13 @@ set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
 set manufacturing_grid [$tech getManufacturingGrid]
 
 # OUTLINE
+set wanted_die [lmap value $::env(DIE_AREA) {to_dbu $value}]
+set wanted_core [lmap value $::env(CORE_AREA) {to_dbu $value}]
+verdict [expr {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] == $wanted_die}] \
+  [format "die %.3f x %.3f um (fixed %s)" [to_um [$die dx]] [to_um [$die dy]] $::env(DIE_AREA)]
+verdict [expr {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] == $wanted_core}] \
+  [format "core from %.3f %.3f to %.3f %.3f um (fixed %s)" [to_um [$core xMin]] [to_um [$core yMin]] \
+  [to_um [$core xMax]] [to_um [$core yMax]] $::env(CORE_AREA)]
 set aspect [expr {double([$core dy]) / [$core dx]}]
 verdict [expr {abs($aspect - $::env(CORE_ASPECT_RATIO)) <= $::env(ASPECT_TOLERANCE)}] \
   [format "core %.3f x %.3f um, aspect %.4f" [to_um [$core dx]] [to_um [$core dy]] $aspect]

@@ -16,6 +16,9 @@ TRACKS = "openRoad/make_tracks.tcl"
 SET_RC = "setRC.tcl"
 RCX_RULES = "rcx_patterns.rules"
 SRAM_LIB = "lib/NLDM/fakeregfile_128x64.lib"
+SEQ_LIBS = tuple(f"lib/NLDM/asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib"
+                 for vt in ("LVT", "RVT", "SLVT") for corner in ("SS", "TT", "FF"))
+ICG_CELLS = 10
 
 
 def fail(message):
@@ -160,6 +163,18 @@ def edit_sram_lib(text, counts):
     return text
 
 
+# CLOCK GATE LIBERTY
+# The clock arc of each ICG cell holds only when ENA or SE is 1. OpenSTA then passes no clock
+# through a gate whose SE is held at 1 by case analysis, and the registers below it go untimed in
+# shift. The condition adds nothing when the gate is open, so it is removed.
+def edit_seq_lib(text, counts):
+    text, count = re.subn(r"(timing_type : combinational_fall;\n)\s*when : \"\(ENA\) \+ \(!ENA \* SE\)\";\n",
+                          r"\1", text)
+    counts["ICG clock arc conditions"] = counts.get("ICG clock arc conditions", 0) + expect(
+        count, ICG_CELLS, "conditioned ICG clock arcs in a SEQ Liberty")
+    return text
+
+
 def build(kit, out, digest):
     edits = {
         TECH_LEF: edit_tech_lef,
@@ -168,6 +183,7 @@ def build(kit, out, digest):
                                                 "set_layer_rc lines", counts),
         RCX_RULES: edit_rcx_rules,
         SRAM_LIB: edit_sram_lib,
+        **{name: edit_seq_lib for name in SEQ_LIBS},
     }
     staging = out.with_name(out.name + ".new")
     shutil.rmtree(staging, ignore_errors=True)
@@ -211,13 +227,14 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/platform/asap7"))
     args = parser.parse_args()
     kit, out = args.kit.resolve(), args.out.absolute()
-    missing = [name for name in (TECH_LEF, TRACKS, SET_RC, RCX_RULES, SRAM_LIB) if not (kit / name).is_file()]
+    edited = (TECH_LEF, TRACKS, SET_RC, RCX_RULES, SRAM_LIB) + SEQ_LIBS
+    missing = [name for name in edited if not (kit / name).is_file()]
     if missing:
         fail(f"{kit} lacks {', '.join(missing)}")
 
     # Rebuild when the script, an edited file or the kit's file list changes.
     hasher = hashlib.sha256(Path(__file__).read_bytes())
-    for name in (TECH_LEF, TRACKS, SET_RC, RCX_RULES, SRAM_LIB):
+    for name in edited:
         hasher.update((kit / name).read_bytes())
     hasher.update("\n".join(sorted(str(path.relative_to(kit)) for path in kit.rglob("*"))).encode())
     digest = hasher.hexdigest()

@@ -105,37 +105,28 @@ set site [$tap_master getSite]
 set site_w [$site getWidth]
 set row_h [$site getHeight]
 
-# CORE SIZE
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT_RATIO)
+# OUTLINE
+# The die and core are fixed numbers from RTL freeze, so that a later netlist change cannot move
+# the outline. They must lie on the site and row grid, with the first row on the common lattice of
+# rows and M4 tracks.
 set tap_distance $::env(TAP_DISTANCE)
 set halo_x [expr {round([to_dbu $::env(MACRO_HALO_X)] / double($site_w)) * $site_w}]
 set halo_y [expr {round([to_dbu $::env(MACRO_HALO_Y)] / double($row_h)) * $row_h}]
-
-# Taps are counted before they exist: two endcaps and one tap per 2 * TAP_DISTANCE in every row,
-# and a tap at each of the four row ends beside an SRAM row.
-set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight]}]
-set core_w [expr {sqrt(($cell_area + $sram_area) / $utilization / $aspect)}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set rows [expr {$core_w * $aspect / $row_h}]
-  set taps [expr {$rows * (2 + $core_w / [to_dbu [expr {2 * $tap_distance}]]) + 4 * 2 * $sram_h / $row_h}]
-  set core_w [expr {sqrt(($cell_area + $sram_area + $taps * $tap_area) / $utilization / $aspect)}]
-}
-set core_w [expr {round($core_w / $site_w) * $site_w}]
-set core_h [expr {round($core_w * $aspect / $row_h) * $row_h}]
-
-# The margin keeps the first row on the common lattice of rows and M4 tracks, and gives the pins room.
+lassign [lmap value $::env(DIE_AREA) {to_dbu $value}] die_x0 die_y0 die_w die_h
+lassign [lmap value $::env(CORE_AREA) {to_dbu $value}] core_x0 core_y0 core_x1 core_y1
+set core_w [expr {$core_x1 - $core_x0}]
+set core_h [expr {$core_y1 - $core_y0}]
+set margin $core_x0
 set m4_pitch [[$tech findLayer M4] getPitch]
 set lattice $row_h
 while {$lattice % $m4_pitch != 0} {
   incr lattice $row_h
 }
-set margin [expr {$lattice * $::env(CORE_MARGIN_LATTICES)}]
-set die_w [expr {$core_w + 2 * $margin}]
-set die_h [expr {$core_h + 2 * $margin}]
-initialize_floorplan -site [$site getName] \
-  -die_area [list 0 0 [to_um $die_w] [to_um $die_h]] \
-  -core_area [list [to_um $margin] [to_um $margin] [to_um [expr {$margin + $core_w}]] [to_um [expr {$margin + $core_h}]]]
+if {$die_x0 != 0 || $die_y0 != 0 || $core_y0 != $margin || $die_w - $core_x1 != $margin || $die_h - $core_y1 != $margin \
+    || $margin % $lattice != 0 || $core_w % $site_w != 0 || $core_h % $row_h != 0} {
+  error "die $::env(DIE_AREA) and core $::env(CORE_AREA) are not centred on the site, row and track lattice"
+}
+initialize_floorplan -site [$site getName] -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um, aspect %.4f" \
   [to_um $core_w] [to_um $core_h] [to_um $die_w] [to_um $die_h] [expr {double($core_h) / $core_w}]]
 
@@ -322,6 +313,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # REPORT
+set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight]}]
 set tap_total 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] == $tap_master} {

@@ -253,6 +253,7 @@ write_def [file rootname $::env(PLACE_ODB)].def
 
 # SHIFT CONSTRAINTS
 # The shift SDC is read last, over the func constraints that it redefines, so that a query of its
-# own that matches nothing also stops the flow. Its endpoints are not checked, since OpenSTA passes
-# no clock through a clock gate whose SE is held at 1 and leaves the gated registers untimed.
+# own that matches nothing also stops the flow. The platform's clock gates pass the clock with SE
+# held at 1, so every scan flop below a gate has a clock in shift as well.
 read_sdc_checked $::env(SHIFT_SDC)
+check_constrained_endpoints
