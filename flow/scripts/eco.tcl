@@ -4,9 +4,13 @@ set_thread_count $::env(ROUTE_THREADS)
 # TIMING ECO ON THE ROUTED DATABASE
 # The routed layout is extracted and timed at SS, TT and FF. Slew, setup and hold misses are
 # repaired with the routed cells held in place, and the block is then routed again from a new
-# global route. A detailed route over the kept wires, with only the changed nets unrouted, read
-# 838,443 violations in its first pass and stopped with DRT-0255 (run 007), so every signal wire
-# is removed first. The database keeps the router's copy of the technology, without V9 and Pad.
+# global route. The database keeps the router's copy of the technology, without V9 and Pad.
+# Every signal wire is removed first, because no route over the kept wires has ended clean. In
+# run 007 such a route read 838,443 violations in its first pass, since this session's own
+# extraction drops the router's patches from the kept wires. Run 011 extracted in a separate
+# session, kept guides only on the changed nets and set the clock nets' rule aside, and four M2
+# shorts still stayed at the same places through four attempts, with the nets and new cells
+# around them routed and placed again.
 read_db [file rootname $::env(ROUTED_DEF)].odb
 set corners {SS TT FF}
 read_timing_after_tree $corners
