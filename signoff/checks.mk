@@ -16,8 +16,8 @@ CHECKS_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 SRAM_MODEL := rtl/models/fakeregfile_128x64.sv
 SLVT_MAX_SHARE := 0.32
 
-.PHONY: checks scan_shift xprop gds_layers design_figures route_drc checks_cases
-checks: scan_shift xprop gds_layers design_figures route_drc
+.PHONY: checks scan_shift scan_timing xprop gds_layers design_figures route_drc checks_cases
+checks: scan_shift scan_timing xprop gds_layers design_figures route_drc
 
 # SCAN SHIFT
 scan_shift:
@@ -26,6 +26,24 @@ scan_shift:
 		> $(CHECKS_STAGE)/write_netlist.log 2>&1 || { cat $(CHECKS_STAGE)/write_netlist.log; exit 1; }
 	$(CHECKS_TIMEOUT) $(PYTHON) signoff/scripts/scan_shift.py --netlist $(CHECKS_STAGE)/netlist.v \
 		$(CHECKS_LIBS:%=--lib %) --macro fakeregfile_128x64=$(SRAM_MODEL) --out $(CHECKS_STAGE)/scan_shift
+
+# SCAN TIMING
+# Every scan input has a hold check at FF in both modes, shown on a Benes middle register below a
+# clock gate and on a tile-buffer capture register. The bad case reads the kit's own Liberty,
+# whose clock-gate arcs hold only with ENA or SE at 1 and pass no clock in shift.
+SCAN_TIMING_EXAMPLES := u_exit.g_level*.g_middle.middle* u_tile_buffer.g_bank*.capture*
+SCAN_TIMING_ENV = $(PNR_BASE_ENV) CHECK_ODB=$(CHECKS_ODB) EXAMPLE_REGISTERS="$(SCAN_TIMING_EXAMPLES)"
+KIT_FAST_LIBS = $(foreach vt,$(PNR_VT),$(foreach family,$(FAST_LIB_FAMILIES), \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst @,_$(vt)_FF_nldm_,$(family)).lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+scan_timing:
+	mkdir -p $(CHECKS_STAGE)
+	@for mode in func shift; do \
+		log=$(CHECKS_STAGE)/scan_timing_$$mode.log; \
+		$(SCAN_TIMING_ENV) CHECK_SDC=constraints/erft_aut_$$mode.sdc $(OPENROAD_RUN) flow/checks/scan_timing.tcl \
+			> $$log 2>&1; status=$$?; grep '^scan_timing:' $$log || tail -20 $$log; [ $$status -eq 0 ] || exit 1; \
+	done
 
 # FOUR-STATE RESET
 xprop:
@@ -92,6 +110,8 @@ checks_cases: $(ROUTE_TECH_LEF)
 		> $(CASES_DIR)/design_figures_slvt.make.log 2>&1 || { cat $(CASES_DIR)/design_figures_slvt.make.log; exit 1; }
 	@$(call expect_failure,design_figures_slvt,FAIL: SLVT share,CHECK_ODB=$(CASES_DIR)/design_figures_slvt.odb \
 		SLVT_MAX_SHARE=$(SLVT_MAX_SHARE) $(OPENROAD_RUN) signoff/scripts/design_figures.tcl)
+	@$(call expect_failure,scan_timing_kit_liberty,scan_timing: FAIL: shift leaves,$(SCAN_TIMING_ENV) \
+		FAST_LIBS="$(KIT_FAST_LIBS)" CHECK_SDC=constraints/erft_aut_shift.sdc $(OPENROAD_RUN) flow/checks/scan_timing.tcl)
 	@$(PNR_BASE_ENV) GOOD_DEF=$(basename $(CHECKS_ODB)).def CHECK_DEF=$(CASES_DIR)/route_drc_short.def \
 		$(OPENROAD_RUN) tests/cases/route_drc_short.tcl > $(CASES_DIR)/route_drc_short.make.log 2>&1 \
 		|| { cat $(CASES_DIR)/route_drc_short.make.log; exit 1; }
