@@ -70,20 +70,180 @@ Views
    :header-rows: 1
 
    * - View
+     - File in build/erft_aut
      - Contents
    * - GDS
+     - final/final.gds
      - the routed block, M1 to M7
    * - LEF
-     - abstract with signal pins, supply pins and obstructions, up to M7
+     - views/erft_aut.lef
+     - abstract with signal pins, supply pins and obstructions over M1 to M7
    * - Liberty
-     - timing model at the SS, TT and FF corners, one file each
+     - views/erft_aut_SS.lib, _TT.lib, _FF.lib
+     - timing model of each corner, with the latest arcs
+   * - Liberty, early
+     - views/erft_aut_SS_min.lib, _TT_min.lib, _FF_min.lib
+     - the same checks with the earliest arcs, read with ``read_liberty -min``
    * - Netlist
-     - final Verilog netlist with the eight ``fakeregfile_128x64`` instances, with and without supply connections
+     - views/erft_aut.v, erft_aut.pg.v
+     - final Verilog netlist with the eight ``fakeregfile_128x64`` instances, without and with supply connections
    * - SPEF
+     - views/erft_aut.spef
      - parasitics extracted from the final layout
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - views/erft_aut_func.sdc, erft_aut_shift.sdc
+     - constraints of the ``func`` and ``shift`` modes as plain SDC
 
-Each Liberty view is written in a separate session, from constraints without the input driving cell. A session with both corners loaded would give the fast view the slow clock-to-output, and the driving cell would be counted twice at the cluster. The SRAMs' timing inside the views rests on their typical-only model and is an estimate.
+The SDC is written back with ``write_sdc`` from a session that has read the final layout and the constraints with SS, TT and FF loaded. It needs no install path and no other file. Its port budgets are input and output delays against one reference clock pin per clock, chosen over all three corners. It keeps the OpenSTA setting ``sta_preset_clear_arcs_enabled``, which times the reset clears to the readys and valids; another timer needs its own setting for those arcs.
 
-``make views`` writes all of them but the GDS into build/erft_aut/views; the GDS is build/erft_aut/final/final.gds. In run 008 the block met hold at FF by 1.2 ps in its own sign-off. A cluster that times the block flat, or from the views, should expect a few ps less and keep its own hold margin at the block's ports.
+Each corner's Liberty views are written in a session that loads that corner alone, since with several corners loaded a fast view takes the slow clock-to-output and hides hold misses at the top. ``write_timing_model`` leaves out the derates and gives hold the longest clock-to-output path, so the check and clock-to-output values are measured again on the flat block, from the first load of each port with the SDC's input drivers. The checks keep the block's 5% derates. The arcs are nominal, so that the cluster's own derates apply to them, and the earliest arcs go into the ``_min`` view. The SRAMs' timing inside the views rests on their typical-only model and is an estimate.
+
+``make views`` reads every view back before it finishes and fails on any difference beyond its tolerance:
+
+- The abstract in a fresh session with the seven-metal technology: every signal pin on the edge and layer that the plan gives, M1 to M7 obstructed over the outline, and nothing above M7.
+- Each mode's SDC on the flat block at SS, TT and FF: every port's arrival or required time and every port group's worst slack equal to those of the constraints, within 0.01 ps.
+- Each corner's Liberty views in a top that holds the block alone, under the functional SDC: the worst setup and hold slack of the cmd, din, dout and AXI4-Lite inputs and outputs within 2.0 ps of the flat block's. The driving cell at the top sees the view's single pin capacitance, where the flat timer takes the low end of the pin buffer's range for early arrivals. At SS that moves the early clock edge by 1.4 ps and a data input by 0.3 ps, and the load interpolation adds under 0.1 ps.
+
+In run 012 every check passed. The table gives the worst slack in ps of the flat block and of the views at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS flat
+     - SS view
+     - TT flat
+     - TT view
+     - FF flat
+     - FF view
+   * - cmd_* inputs
+     - setup
+     - 17.6
+     - 19.1
+     - 120.8
+     - 121.7
+     - 174.1
+     - 174.6
+   * - cmd_* inputs
+     - hold
+     - 30.4
+     - 30.9
+     - 22.3
+     - 22.6
+     - 16.7
+     - 17.0
+   * - cmd_* outputs
+     - setup
+     - 131.3
+     - 131.7
+     - 226.1
+     - 226.6
+     - 281.0
+     - 281.4
+   * - cmd_* outputs
+     - hold
+     - 100.5
+     - 101.6
+     - 63.3
+     - 63.9
+     - 41.0
+     - 41.3
+   * - din_* inputs
+     - setup
+     - 32.1
+     - 33.6
+     - 165.4
+     - 166.4
+     - 235.2
+     - 235.8
+   * - din_* inputs
+     - hold
+     - 30.2
+     - 31.0
+     - 25.2
+     - 25.7
+     - 16.3
+     - 16.7
+   * - din_* outputs
+     - setup
+     - 201.4
+     - 201.8
+     - 302.9
+     - 303.3
+     - 360.8
+     - 361.3
+   * - din_* outputs
+     - hold
+     - 81.6
+     - 82.7
+     - 47.7
+     - 48.3
+     - 26.8
+     - 27.0
+   * - dout_* inputs
+     - setup
+     - 38.3
+     - 39.7
+     - 157.1
+     - 158.1
+     - 223.4
+     - 224.0
+   * - dout_* inputs
+     - hold
+     - 34.4
+     - 34.9
+     - 26.1
+     - 26.4
+     - 18.2
+     - 18.4
+   * - dout_* outputs
+     - setup
+     - 90.7
+     - 91.2
+     - 180.0
+     - 180.5
+     - 226.7
+     - 227.5
+   * - dout_* outputs
+     - hold
+     - 68.1
+     - 69.3
+     - 41.8
+     - 42.5
+     - 26.2
+     - 26.5
+   * - axil_* inputs
+     - setup
+     - 461.8
+     - 463.2
+     - 618.3
+     - 619.2
+     - 703.4
+     - 704.0
+   * - axil_* inputs
+     - hold
+     - 50.6
+     - 51.5
+     - 25.4
+     - 26.1
+     - 10.0
+     - 10.5
+   * - axil_* outputs
+     - setup
+     - 704.4
+     - 704.8
+     - 774.8
+     - 775.2
+     - 811.1
+     - 811.6
+   * - axil_* outputs
+     - hold
+     - 59.6
+     - 60.7
+     - 30.1
+     - 30.7
+     - 13.1
+     - 13.3
+
+The views read 0.2 to 1.5 ps more slack than the flat block, never less. The reset bounds are not compared, since a top cannot ignore the reference pin's latency for those paths alone, and the scan ports are not judged. In run 012 the block met hold at FF by 1.2 ps in its own sign-off. A cluster that times the block flat, or from the views, should expect a few ps less and keep its own hold margin at the block's ports.

@@ -116,3 +116,47 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 29,242
      - 4,127.4
      - 009-clean-make-signoff.rst
+   * - 010
+     - 7cc9fd5
+     - mutants on the default draw and seeds 1 to 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 010-mutant-tests.rst
+   * - 011
+     - a36e790, 4d67505
+     - incremental ECO trials on run 008's routed database
+     - 
+     - 
+     - 
+     - 
+     - 4 to 7 router markers left in every trial
+     - 
+     - 
+     - 011-incremental-eco.rst
+   * - 012
+     - a36e790, 4d67505
+     - make (signoff and views) from a clean checkout, release run
+     - +37.0
+     - 0
+     - +12.4 SS, +1.2 FF
+     - 0
+     - drc pass, 0 router markers; routing check tool row
+     - 29,242
+     - 4,127.4
+     - 012-release-make.rst
+   * - 013
+     - 4d67505
+     - drc on further seeds over run 012's layout
+     - 
+     - 
+     - 
+     - 
+     - drc pass in 24 draws, 142 of 143 windows
+     - 
+     - 
+     - 013-drc-whole-die.rst
