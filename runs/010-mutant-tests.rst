@@ -85,4 +85,4 @@ The DONE decode mutant (seed 2, number 22) stays. With it on, every read in ever
 Not checked
 -----------
 
-Gate-level simulation was not run. The scan_mode window has therefore not yet run on the synthesized or the final netlist.
+Gate-level simulation was not part of these draws. The new bench ran on the synthesized and final netlists in run 012's sign-off, with the scan_mode window, and gatesim passed 24 of 24.
