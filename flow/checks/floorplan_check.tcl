@@ -1,15 +1,5 @@
 source [file join [file dirname [info script]] .. scripts pnr_util.tcl]
-
-set failures 0
-proc verdict {ok message} {
-  global failures
-  if {$ok} {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 proc edge_of {bterm} {
   set die [[ord::get_db_block] getDieArea]
@@ -346,8 +336,4 @@ if {[llength $scan_flops] == 0} {
   verdict [expr {$unenabled == 0}] "$unenabled scan flops whose SE is not driven from scan_en"
 }
 
-if {$failures > 0} {
-  puts "floorplan_check: FAIL ($failures)"
-  exit 1
-}
-puts "floorplan_check: PASS"
+finish floorplan_check

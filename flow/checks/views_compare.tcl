@@ -1,15 +1,5 @@
 source [file join [file dirname [info script]] views_timing.tcl]
-
-set failures 0
-proc verdict {ok message} {
-  global failures
-  if {$ok} {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 proc difference {a b} {
   if {$a == "none" || $b == "none"} {
@@ -123,8 +113,4 @@ switch $::env(COMPARE) {
   }
 }
 
-if {$failures > 0} {
-  puts "views_check: FAIL ($failures)"
-  exit 1
-}
-puts "views_check: PASS"
+finish views_check

@@ -1,13 +1,4 @@
-set failures 0
-proc verdict {ok message} {
-  global failures
-  if {$ok} {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 proc box_text {box units} {
   return [format "%s %.4f %.4f %.4f %.4f" [[$box getTechLayer] getName] [expr {double([$box xMin]) / $units}] \
@@ -154,8 +145,4 @@ set supplies [lmap mterm [$master getMTerms] {
 }]
 verdict [expr {[lsort $supplies] == {VDD VSS}}] "supply pins [join [lsort $supplies] {, }]"
 
-if {$failures > 0} {
-  puts "views_lef: FAIL ($failures)"
-  exit 1
-}
-puts "views_lef: PASS"
+finish views_lef
