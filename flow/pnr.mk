@@ -22,6 +22,10 @@ OPENROAD_RUN := timeout 3600 openroad -no_init -no_splash -exit
 # The SRAM has one typical view, read at both corners.
 FAST_LIB_FAMILIES := AO@211120 INVBUF@220122 OA@211120 SIMPLE@211120 SEQ@220123
 
+# $(call fast_cell_libs,KIT): the fast corner's cell Liberty files in a kit's folder
+fast_cell_libs = $(foreach vt,$(PNR_VT),$(foreach family,$(FAST_LIB_FAMILIES), \
+	$(wildcard $(1)/lib/NLDM/asap7sc7p5t_$(subst @,_$(vt)_FF_nldm_,$(family)).lib*)))
+
 # Each stage's script gets its settings in the environment.
 PNR_ENV = $(PNR_BASE_ENV) $(PNR_SETTINGS)
 PNR_SETTINGS = $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) \
@@ -37,9 +41,7 @@ PNR_BASE_ENV = \
 	TYPICAL_LIBS="$(foreach vt,$(PNR_VT),$(foreach family,AO INVBUF OA SEQ SIMPLE, \
 		$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*))) \
 		$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
-	FAST_LIBS="$(foreach vt,$(PNR_VT),$(foreach family,$(FAST_LIB_FAMILIES), \
-		$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst @,_$(vt)_FF_nldm_,$(family)).lib*))) \
-		$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
+	FAST_LIBS="$(call fast_cell_libs,$(PLATFORM_DIR)) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
 	TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
 	RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) \

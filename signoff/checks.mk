@@ -33,9 +33,7 @@ scan_shift:
 # whose clock-gate arcs hold only with ENA or SE at 1 and pass no clock in shift.
 SCAN_TIMING_EXAMPLES := u_exit.g_level*.g_middle.middle* u_tile_buffer.g_bank*.capture*
 SCAN_TIMING_ENV = $(PNR_BASE_ENV) CHECK_ODB=$(CHECKS_ODB) EXAMPLE_REGISTERS="$(SCAN_TIMING_EXAMPLES)"
-KIT_FAST_LIBS = $(foreach vt,$(PNR_VT),$(foreach family,$(FAST_LIB_FAMILIES), \
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst @,_$(vt)_FF_nldm_,$(family)).lib*))) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+KIT_FAST_LIBS = $(call fast_cell_libs,$(FLOW_HOME)/platforms/asap7) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 scan_timing:
 	mkdir -p $(CHECKS_STAGE)
