@@ -245,20 +245,62 @@ $(ROUTED_DEF): $(STAMP_DIR)/route
 
 # TIMING ECO
 # The last slew, setup and hold misses of the extracted layout are repaired on the routed database,
-# with margins over the flow's extraction for sign-off's own.
+# with margins over the flow's extraction for sign-off's own. Extraction runs in sessions of its
+# own before and after the repair, since it drops the router's patches from a session's wires.
+# The repair session lists the nets that it changed, and a scratch session routes those alone
+# while it holds every other net's wires as special wires. A held net that blocks a new pin is
+# listed too, and the route is tried again, up to ECO_ROUTE_ATTEMPTS times. The new wiring is then
+# spliced into the repaired DEF, the block is filled, and every net outside the last list must
+# have kept its routed wiring.
 ECO_SETTINGS = \
 	ECO_SLEW_MARGIN=10 \
 	ECO_SETUP_MARGIN=5 \
-	ECO_HOLD_MARGIN=8
+	ECO_HOLD_MARGIN=8 \
+	ECO_ROUTE_ITERATIONS=8 \
+	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
+ECO_ROUTE_ATTEMPTS := 4
+ECO_DIR := $(WORK_HOME)/eco
+ECO_FILES = ECO_REPAIRED_DEF=$(ECO_DIR)/repaired.def ECO_SPLICED_DEF=$(ECO_DIR)/spliced.def \
+	ECO_ROUTE_DEF=$(ECO_DIR)/route/eco_route.def
+ECO_ROUTED_NETS := $(ECO_DIR)/routed_nets.txt
 
 .PHONY: eco
 eco: $(ECO_DEF)
 
-$(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
+$(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl \
+		flow/scripts/eco_splice.py flow/scripts/eco_fill.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) \
+		$(PLATFORM_STAMP) FORCE
 	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
 
 $(ECO_DEF): $(STAMP_DIR)/eco
-	$(call run_stage,eco,$(OPENROAD_LONG_RUN),^(before|after|slew|setup|hold|ECO|eco))
+	rm -rf $(ECO_DIR)
+	$(call run_stage,extract,EXTRACT_ODB=$(basename $(ROUTED_DEF)).odb EXTRACT_SPEF=$(@D)/before.spef \
+		$(OPENROAD_RUN),^(before|slew|setup|hold),before)
+	$(call run_stage,eco,$(ECO_FILES) EXTRACT_SPEF=$(@D)/before.spef ECO_ROUTE_NETS=$(@D)/changed_nets.txt \
+		$(OPENROAD_LONG_RUN),^ECO)
+	@if [ -s $(@D)/changed_nets.txt ]; then \
+		cp $(@D)/changed_nets.txt $(@D)/route_nets_1.txt; attempt=1; \
+		until echo "openroad flow/scripts/eco_route.tcl > $(@D)/eco_route_$$attempt.log"; \
+			$(PNR_ENV) $(ECO_FILES) ECO_ROUTE_NETS=$(@D)/route_nets_$$attempt.txt \
+			ECO_ROUTE_NETS_NEXT=$(@D)/route_nets_$$((attempt + 1)).txt $(OPENROAD_LONG_RUN) flow/scripts/eco_route.tcl \
+			> $(@D)/eco_route_$$attempt.log 2>&1; do \
+			tail -3 $(@D)/eco_route_$$attempt.log; \
+			if [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ] \
+				|| [ ! -s $(@D)/route_nets_$$((attempt + 1)).txt ]; then rm -f $@; exit 1; fi; \
+			attempt=$$((attempt + 1)); \
+		done; \
+		grep -E '^eco route' $(@D)/eco_route_$$attempt.log; \
+		cp $(@D)/route_nets_$$attempt.txt $(ECO_ROUTED_NETS); \
+		$(PNR_PYTHON) flow/scripts/eco_splice.py splice --repaired $(@D)/repaired.def \
+			--routed $(@D)/route/eco_route.def --nets $(ECO_ROUTED_NETS) --out $(@D)/spliced.def || { rm -f $@; exit 1; }; \
+	else \
+		echo "eco: no net changed"; : > $(ECO_ROUTED_NETS); cp $(@D)/repaired.def $(@D)/spliced.def; \
+	fi
+	$(call run_stage,eco_fill,$(ECO_FILES) $(OPENROAD_RUN),^eco fill)
+	$(PNR_PYTHON) flow/scripts/eco_splice.py held --routed $(ROUTED_DEF) --eco $@ --nets $(ECO_ROUTED_NETS) \
+		|| { rm -f $@; exit 1; }
+	$(call run_stage,extract,EXTRACT_ODB=$(basename $@).odb EXTRACT_SPEF=$(@D)/after.spef \
+		$(OPENROAD_RUN),^(after|slew|setup|hold),after)
 
 $(STAMP_DIR)/final: $(ECO_DEF) flow/scripts/final.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))

@@ -110,6 +110,11 @@ checks_cases: $(ROUTE_TECH_LEF)
 		SLVT_MAX_SHARE=$(SLVT_MAX_SHARE) $(OPENROAD_RUN) signoff/scripts/design_figures.tcl)
 	@$(call expect_failure,scan_timing_kit_liberty,scan_timing: FAIL: shift leaves,$(SCAN_TIMING_ENV) \
 		FAST_LIBS="$(KIT_FAST_LIBS)" CHECK_SDC=constraints/erft_aut_shift.sdc $(OPENROAD_RUN) flow/checks/scan_timing.tcl)
+	@$(PNR_PYTHON) tests/cases/eco_held_moved.py $(CASES_DIR)
+	$(PNR_PYTHON) flow/scripts/eco_splice.py held --routed $(CASES_DIR)/eco_held_routed.def \
+		--eco $(CASES_DIR)/eco_held_kept.def --nets $(CASES_DIR)/eco_held_nets.txt
+	@$(call expect_failure,eco_held_moved,eco held wires: FAIL,$(PNR_PYTHON) flow/scripts/eco_splice.py held \
+		--routed $(CASES_DIR)/eco_held_routed.def --eco $(CASES_DIR)/eco_held_moved.def --nets $(CASES_DIR)/eco_held_nets.txt)
 	@$(PNR_BASE_ENV) GOOD_DEF=$(basename $(CHECKS_ODB)).def CHECK_DEF=$(CASES_DIR)/route_drc_short.def \
 		$(OPENROAD_RUN) tests/cases/route_drc_short.tcl > $(CASES_DIR)/route_drc_short.make.log 2>&1 \
 		|| { cat $(CASES_DIR)/route_drc_short.make.log; exit 1; }

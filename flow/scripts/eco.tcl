@@ -1,16 +1,13 @@
 source [file join [file dirname [info script]] pnr_util.tcl]
-set_thread_count $::env(ROUTE_THREADS)
+set_thread_count $::env(NUM_CORES)
 
-# TIMING ECO ON THE ROUTED DATABASE
-# The routed layout is extracted and timed at SS, TT and FF. Slew, setup and hold misses are
-# repaired with the routed cells held in place, and the block is then routed again from a new
-# global route. The database keeps the router's copy of the technology, without V9 and Pad.
-# Every signal wire is removed first, because no route over the kept wires has ended clean. In
-# run 007 such a route read 838,443 violations in its first pass, since this session's own
-# extraction drops the router's patches from the kept wires. Run 011 extracted in a separate
-# session, kept guides only on the changed nets and set the clock nets' rule aside, and four M2
-# shorts still stayed at the same places through four attempts, with the nets and new cells
-# around them routed and placed again.
+# TIMING ECO ON THE ROUTED DATABASE: REPAIR
+# The routed layout is timed at SS, TT and FF on the parasitics that a session of its own
+# extracted before this one (extract.tcl), since extraction would drop the router's patches from
+# this session's wires. Slew, setup and hold misses are repaired with the routed cells held in
+# place. The session writes the repaired DEF, every wire still in it, and the list of nets that
+# the repair changed. eco_route.tcl then routes only those nets, over the others' wires, and
+# eco_splice.py puts their new wiring into the repaired DEF.
 read_db [file rootname $::env(ROUTED_DEF)].odb
 set corners {SS TT FF}
 read_timing_after_tree $corners
@@ -18,42 +15,55 @@ set block [ord::get_db_block]
 set eco_dir [file dirname $::env(ECO_DEF)]
 file mkdir $eco_dir
 set start [clock seconds]
-
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Pins over the library's slew limit at any corner, with the report kept for reading
-proc slew_misses {report} {
-  report_check_types -max_slew -violators > $report
-  return [sta::max_slew_violation_count]
+foreach corner $corners {
+  read_spef -corner $corner $::env(EXTRACT_SPEF)
 }
 
 proc worst {side} {
   return [get_property [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0] slack]
 }
 
-extract $eco_dir/before.spef
-puts "before the ECO:"
-timing_report $corners
-set slew_before [slew_misses $eco_dir/slew_before.rpt]
-puts "slew misses before the ECO: $slew_before"
+# The pins of a net, as instance and terminal names, sorted
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PIN [$bterm getName]]
+  }
+  return [lsort $pins]
+}
 
+proc signal_nets {block} {
+  lmap net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set net
+  }
+}
+
+report_check_types -max_slew -violators > $eco_dir/slew_before.rpt
+set slew_before [sta::max_slew_violation_count]
 set setup_before [worst max]
 set hold_before [worst min]
-set repaired 0
+set touched [dict create]
 if {$slew_before > 0 || $setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_MARGIN)} {
-  set repaired 1
-  # Every cell as routed: master, location and status
+  # Every cell and every signal net as routed
   set routed [dict create]
   foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
+  set routed_nets [dict create]
+  foreach net [signal_nets $block] {
+    dict set routed_nets [$net getName] [net_pins $net]
+  }
+
+  # REPAIR
+  # The global router starts from the detailed routes, so that the repair's estimates of the new
+  # nets come from global routes of their own.
   remove_fillers
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
   set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE_CELLS) SDF*]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
@@ -84,45 +94,31 @@ if {$slew_before > 0 || $setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before
   }
   check_placement -verbose
 
-  # Every signal and clock wire is removed, and the block is routed again with the global-route
-  # stage's layers and adjustments.
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unrouted
+  # CHANGED NETS
+  # A net is routed again when it is new, when its pins changed, or when one of its cells was
+  # added, resized or moved.
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] != [net_pins $net]} {
+      dict set touched $name $net
     }
   }
-  puts "ECO: [llength $changed] cells added or changed, $unrouted nets unrouted"
-  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
   }
-  global_route -congestion_report_file $eco_dir/congestion.rpt
-  detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
+  global_route -end_incremental
+  puts "ECO: [llength $changed] cells added or changed, [dict size $touched] of [llength [signal_nets $block]] signal nets changed"
 } else {
   puts "ECO: nothing to repair"
-  file delete -force $eco_dir/drc.rpt
-  close [open $eco_dir/drc.rpt w]
 }
-set drc_file [open $eco_dir/drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
-close $drc_file
-
-write_db [file rootname $::env(ECO_DEF)].odb
-write_def $::env(ECO_DEF)
-
-if {$repaired} {
-  extract $eco_dir/after.spef
-  puts "after the ECO:"
-  timing_report $corners
-  puts "slew misses after the ECO: [slew_misses $eco_dir/slew_after.rpt]"
+write_def $::env(ECO_REPAIRED_DEF)
+set list [open $::env(ECO_ROUTE_NETS) w]
+foreach name [lsort [dict keys $touched]] {
+  puts $list $name
 }
-puts [format "eco: %d router violations, %d s" $violations [expr {[clock seconds] - $start}]]
-if {$violations > 0} {
-  error "the ECO's route leaves $violations violations"
-}
+close $list
+puts [format "ECO: repair %d s" [expr {[clock seconds] - $start}]]
