@@ -246,7 +246,8 @@ $(ROUTED_DEF): $(STAMP_DIR)/route
 # TIMING ECO
 # The last slew, setup and hold misses of the extracted layout are repaired on the routed database,
 # with margins over the flow's extraction for sign-off's own. Extraction runs in sessions of its
-# own before and after the repair, since it drops the router's patches from a session's wires.
+# own before and after the repair, since it drops the router's patches from a session's wires, and
+# reads the DEF into the platform's technology, as the final stage does.
 # The repair session lists the nets that it changed, and a scratch session routes those alone
 # while it holds every other net's wires as special wires. A held net that blocks a new pin is
 # listed too, and the route is tried again, up to ECO_ROUTE_ATTEMPTS times. The new wiring is then
@@ -274,7 +275,7 @@ $(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl flow/scripts/extract.tcl fl
 
 $(ECO_DEF): $(STAMP_DIR)/eco
 	rm -rf $(ECO_DIR)
-	$(call run_stage,extract,EXTRACT_ODB=$(basename $(ROUTED_DEF)).odb EXTRACT_SPEF=$(@D)/before.spef \
+	$(call run_stage,extract,EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_SPEF=$(@D)/before.spef \
 		$(OPENROAD_RUN),^(before|slew|setup|hold),before)
 	$(call run_stage,eco,$(ECO_FILES) EXTRACT_SPEF=$(@D)/before.spef ECO_ROUTE_NETS=$(@D)/changed_nets.txt \
 		$(OPENROAD_LONG_RUN),^ECO)
@@ -299,7 +300,7 @@ $(ECO_DEF): $(STAMP_DIR)/eco
 	$(call run_stage,eco_fill,$(ECO_FILES) $(OPENROAD_RUN),^eco fill)
 	$(PNR_PYTHON) flow/scripts/eco_splice.py held --routed $(ROUTED_DEF) --eco $@ --nets $(ECO_ROUTED_NETS) \
 		|| { rm -f $@; exit 1; }
-	$(call run_stage,extract,EXTRACT_ODB=$(basename $@).odb EXTRACT_SPEF=$(@D)/after.spef \
+	$(call run_stage,extract,EXTRACT_DEF=$@ EXTRACT_SPEF=$(@D)/after.spef \
 		$(OPENROAD_RUN),^(after|slew|setup|hold),after)
 
 $(STAMP_DIR)/final: $(ECO_DEF) flow/scripts/final.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE

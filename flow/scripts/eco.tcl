@@ -4,7 +4,7 @@ set_thread_count $::env(NUM_CORES)
 # TIMING ECO ON THE ROUTED DATABASE: REPAIR
 # The routed layout is timed at SS, TT and FF on the parasitics that a session of its own
 # extracted before this one (extract.tcl), since extraction would drop the router's patches from
-# this session's wires. Slew, setup and hold misses are repaired with the routed cells held in
+# this session's wires, and since that session reads the layout into the platform's technology. Slew, setup and hold misses are repaired with the routed cells held in
 # place. The session writes the repaired DEF, every wire still in it, and the list of nets that
 # the repair changed. eco_route.tcl then routes only those nets, over the others' wires, and
 # eco_splice.py puts their new wiring into the repaired DEF.

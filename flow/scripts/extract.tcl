@@ -1,11 +1,18 @@
 source [file join [file dirname [info script]] pnr_util.tcl]
 set_thread_count $::env(NUM_CORES)
 
-# EXTRACTION OF A ROUTED DATABASE
+# EXTRACTION OF A ROUTED LAYOUT
 # Extraction rewrites the wires of the session's database and drops the detailed router's
 # patches, so it runs in a session of its own, which writes the SPEF and the timing at SS, TT and
-# FF but never the database.
-read_db $::env(EXTRACT_ODB)
+# FF but never the database. The DEF is read into the platform's technology, as final.tcl reads
+# it. Read into the router's copy, which ends at M7, the same wires extracted lighter: 2.67 fF
+# against 3.31 fF on a leaf clock net of the tile buffer in run 014, and hold at SS read 4.5 ps
+# better than in the final stage, whose figures equalled sign-off's in run 012.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(EXTRACT_DEF)
 set corners {SS TT FF}
 read_timing_after_tree $corners
 extract_parasitics -ext_model_file $::env(RCX_RULES)
