@@ -248,18 +248,21 @@ $(ROUTED_DEF): $(STAMP_DIR)/route
 # with margins over the flow's extraction for sign-off's own. Extraction runs in sessions of its
 # own before and after the repair, since it drops the router's patches from a session's wires, and
 # reads the DEF into the platform's technology, as the final stage does.
-# The repair session lists the nets that it changed, and a scratch session routes those alone
-# while it holds every other net's wires as special wires. A held net that blocks a new pin is
-# listed too, and the route is tried again, up to ECO_ROUTE_ATTEMPTS times. The new wiring is then
-# spliced into the repaired DEF, the block is filled, and every net outside the last list must
-# have kept its routed wiring.
+# The repair session lists the nets that it changed, and the clock nets with a pin over
+# ECO_CLOCK_SLEW, and a scratch session routes those alone while it holds every other net's wires
+# as special wires. The new wiring is spliced into the repaired DEF, and the router's checker reads
+# the result. A held net that blocks a new pin, or that a checker's marker names beside a routed
+# net, is listed too, and the route is tried again, up to ECO_ROUTE_ATTEMPTS times. The block is
+# then filled, every net outside the last list must have kept its routed wiring, and no clock pin
+# may read over ECO_CLOCK_SLEW.
 ECO_SETTINGS = \
 	ECO_SLEW_MARGIN=10 \
 	ECO_SETUP_MARGIN=5 \
 	ECO_HOLD_MARGIN=8 \
 	ECO_ROUTE_ITERATIONS=8 \
-	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
-ECO_ROUTE_ATTEMPTS := 4
+	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+	ECO_CLOCK_SLEW=57
+ECO_ROUTE_ATTEMPTS := 6
 ECO_DIR := $(WORK_HOME)/eco
 ECO_FILES = ECO_REPAIRED_DEF=$(ECO_DIR)/repaired.def ECO_SPLICED_DEF=$(ECO_DIR)/spliced.def \
 	ECO_ROUTE_DEF=$(ECO_DIR)/route/eco_route.def
@@ -269,39 +272,42 @@ ECO_ROUTED_NETS := $(ECO_DIR)/routed_nets.txt
 eco: $(ECO_DEF)
 
 $(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl \
-		flow/scripts/eco_splice.py flow/scripts/eco_fill.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) \
+		flow/scripts/eco_splice.py flow/scripts/eco_check.tcl flow/scripts/eco_fill.tcl flow/scripts/clock_slew.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) \
 		$(PLATFORM_STAMP) FORCE
 	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
 
 $(ECO_DEF): $(STAMP_DIR)/eco
 	rm -rf $(ECO_DIR)
 	$(call run_stage,extract,EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_SPEF=$(@D)/before.spef \
-		$(OPENROAD_RUN),^(before|slew|setup|hold),before)
+		$(OPENROAD_RUN),^(before|slew|setup|hold|clock),before)
 	$(call run_stage,eco,$(ECO_FILES) EXTRACT_SPEF=$(@D)/before.spef ECO_ROUTE_NETS=$(@D)/changed_nets.txt \
 		$(OPENROAD_LONG_RUN),^ECO)
 	@if [ -s $(@D)/changed_nets.txt ]; then \
 		cp $(@D)/changed_nets.txt $(@D)/route_nets_1.txt; attempt=1; \
-		until echo "openroad flow/scripts/eco_route.tcl > $(@D)/eco_route_$$attempt.log"; \
-			$(PNR_ENV) $(ECO_FILES) ECO_ROUTE_NETS=$(@D)/route_nets_$$attempt.txt \
-			ECO_ROUTE_NETS_NEXT=$(@D)/route_nets_$$((attempt + 1)).txt $(OPENROAD_LONG_RUN) flow/scripts/eco_route.tcl \
-			> $(@D)/eco_route_$$attempt.log 2>&1; do \
-			tail -3 $(@D)/eco_route_$$attempt.log; \
-			if [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ] \
-				|| [ ! -s $(@D)/route_nets_$$((attempt + 1)).txt ]; then rm -f $@; exit 1; fi; \
+		while :; do \
+			list=$(@D)/route_nets_$$attempt.txt; next=$(@D)/route_nets_$$((attempt + 1)).txt; \
+			echo "eco: attempt $$attempt routes $$(wc -l < $$list) nets"; \
+			if $(PNR_ENV) $(ECO_FILES) ECO_ROUTE_NETS=$$list ECO_ROUTE_NETS_NEXT=$$next $(OPENROAD_LONG_RUN) \
+					flow/scripts/eco_route.tcl > $(@D)/eco_route_$$attempt.log 2>&1 \
+				&& $(PNR_PYTHON) flow/scripts/eco_splice.py splice --repaired $(@D)/repaired.def \
+					--routed $(@D)/route/eco_route.def --nets $$list --out $(@D)/spliced.def \
+				&& $(PNR_ENV) $(ECO_FILES) ECO_ROUTE_NETS=$$list ECO_ROUTE_NETS_NEXT=$$next $(OPENROAD_RUN) \
+					flow/scripts/eco_check.tcl > $(@D)/eco_check_$$attempt.log 2>&1; then \
+				grep -E '^eco (route|check):' $(@D)/eco_route_$$attempt.log $(@D)/eco_check_$$attempt.log; break; \
+			fi; \
+			grep -hE '^eco (route|check):|^Error' $(@D)/eco_route_$$attempt.log $(@D)/eco_check_$$attempt.log 2>/dev/null; \
+			if [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ] || [ ! -s $$next ]; then rm -f $@; exit 1; fi; \
 			attempt=$$((attempt + 1)); \
 		done; \
-		grep -E '^eco route' $(@D)/eco_route_$$attempt.log; \
 		cp $(@D)/route_nets_$$attempt.txt $(ECO_ROUTED_NETS); \
-		$(PNR_PYTHON) flow/scripts/eco_splice.py splice --repaired $(@D)/repaired.def \
-			--routed $(@D)/route/eco_route.def --nets $(ECO_ROUTED_NETS) --out $(@D)/spliced.def || { rm -f $@; exit 1; }; \
 	else \
 		echo "eco: no net changed"; : > $(ECO_ROUTED_NETS); cp $(@D)/repaired.def $(@D)/spliced.def; \
 	fi
 	$(call run_stage,eco_fill,$(ECO_FILES) $(OPENROAD_RUN),^eco fill)
 	$(PNR_PYTHON) flow/scripts/eco_splice.py held --routed $(ROUTED_DEF) --eco $@ --nets $(ECO_ROUTED_NETS) \
 		|| { rm -f $@; exit 1; }
-	$(call run_stage,extract,EXTRACT_DEF=$@ EXTRACT_SPEF=$(@D)/after.spef \
-		$(OPENROAD_RUN),^(after|slew|setup|hold),after)
+	$(call run_stage,extract,EXTRACT_DEF=$@ EXTRACT_SPEF=$(@D)/after.spef EXTRACT_CHECK_CLOCK_SLEW=1 \
+		$(OPENROAD_RUN),^(after|slew|setup|hold|clock),after)
 
 $(STAMP_DIR)/final: $(ECO_DEF) flow/scripts/final.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))

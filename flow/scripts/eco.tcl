@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] pnr_util.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 set_thread_count $::env(NUM_CORES)
 
 # TIMING ECO ON THE ROUTED DATABASE: REPAIR
@@ -44,7 +45,16 @@ set slew_before [sta::max_slew_violation_count]
 set setup_before [worst max]
 set hold_before [worst min]
 set touched [dict create]
-if {$slew_before > 0 || $setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_MARGIN)} {
+
+# A clock net whose pins read over ECO_CLOCK_SLEW is routed again. The route stage laid some leaf
+# nets on M2 and M3 alone: one below u_exit.g_gate[3] had 38 um of M2 and 36 of M3 and 69.9 ps at
+# TT at its pins in run 014, where run 012's full route of the same net gave 40 um over M2 to M6.
+set clock_nets [lsort -unique [lmap entry [clock_pins_over $::env(ECO_CLOCK_SLEW)] {lindex $entry 2}]]
+foreach name $clock_nets {
+  dict set touched $name [$block findNet $name]
+}
+puts "ECO: [llength $clock_nets] clock nets with pins over $::env(ECO_CLOCK_SLEW) ps: [lrange $clock_nets 0 9]"
+if {[llength $clock_nets] > 0 || $slew_before > 0 || $setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_MARGIN)} {
   # Every cell and every signal net as routed
   set routed [dict create]
   foreach inst [$block getInsts] {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] pnr_util.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 set_thread_count $::env(NUM_CORES)
 
 # EXTRACTION OF A ROUTED LAYOUT
@@ -25,3 +26,7 @@ timing_report $corners
 set report [file rootname $::env(EXTRACT_SPEF)]_slew.rpt
 report_check_types -max_slew -violators > $report
 puts "slew misses: [sta::max_slew_violation_count]"
+set clock_over [report_clock_slew $::env(ECO_CLOCK_SLEW)]
+if {[info exists ::env(EXTRACT_CHECK_CLOCK_SLEW)] && $clock_over > 0} {
+  error "$clock_over clock pins over $::env(ECO_CLOCK_SLEW) ps after the ECO"
+}
