@@ -160,3 +160,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 
      - 
      - 013-drc-whole-die.rst
+   * - 014
+     - 5b0354c
+     - incremental ECO on run 012's routed database, then sign-off in the main build folder
+     - +32.5
+     - 0
+     - +3.9 SS, +7.6 FF (final stage)
+     - 
+     - 0 after the ECO route; signoff drc FAIL (2 M3.S.6), clocks FAIL (69.9 ps)
+     - 
+     - 
+     - 014-incremental-eco-route.rst
