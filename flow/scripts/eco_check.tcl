@@ -8,8 +8,13 @@ set_thread_count $::env(ROUTE_THREADS)
 # report did not. The spliced DEF, with every net a plain net again, is therefore checked with the
 # router's own checker. Each held net that a marker names together with a routed net is listed in
 # ECO_ROUTE_NETS_NEXT, so that the next attempt routes both. The checker's tiles give false markers
-# along their edges, so a marker counts only when a check of its own box finds it again. The final
-# layout is judged again as one tile by flow/checks/route_drc.tcl.
+# along their edges, so the layout is checked twice, on the DEF's gcell grid and on a grid of
+# ECO_CHECK_STEP, whose tile edges lie elsewhere, and a marker counts only when both checks give it
+# with the same type and box. On run 015's first splice the DEF's grid (570 nm) gave 144 markers,
+# grids of 600 and 630 nm gave 118 and 53, and the three had 7 in common, each a corner spacing
+# between a routed and a held net; the other 137 lay along tile edges. A check of one tile does
+# not have these false markers, but takes about 10 minutes on one thread. The final layout is
+# judged again as one tile by flow/checks/route_drc.tcl.
 read_lef $::env(ROUTE_TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -26,10 +31,8 @@ foreach name [split [string trim [read $file]] \n] {
 close $file
 
 set report [file rootname $::env(ECO_SPLICED_DEF)]_drc.rpt
-file delete -force $report $::env(ECO_ROUTE_NETS_NEXT)
-drt::check_drc -output_file $report
-# Each marker on a routed net is checked again in a box of its own, 1 um around it, with a gcell
-# grid so coarse that the box lies in one tile, and only a marker found again counts.
+file delete -force $::env(ECO_ROUTE_NETS_NEXT)
+
 proc read_markers {report} {
   set channel [open $report]
   set text [read $channel]
@@ -41,36 +44,51 @@ proc read_markers {report} {
   return $markers
 }
 
-set candidates {}
-foreach {-> type sources x0 y0 x1 y1} [read_markers $report] {
-  set names [lmap {-> name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
-  if {[llength [lmap name $names {if {![dict exists $listed $name]} continue; set name}]] > 0} {
-    lappend candidates [list $type $names $x0 $y0 $x1 $y1]
+# {type names x0 y0 x1 y1} of every marker in a check on the current gcell grid
+proc check {report} {
+  file delete -force $report
+  drt::check_drc -output_file $report
+  if {![file exists $report]} {
+    error "the checker wrote no report $report"
   }
+  set found {}
+  foreach {-> type sources x0 y0 x1 y1} [read_markers $report] {
+    set names [lmap {-> name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    lappend found [list $type $names $x0 $y0 $x1 $y1]
+  }
+  return $found
 }
-set total [expr {[llength [read_markers $report]] / 7}]
 
-set die [$block getDieArea]
-set grid [$block getGCellGrid]
-$grid resetGrid
-set step [expr {int(ceil(max([$die dx], [$die dy]) / 7.0 / 1000.0)) * 1000}]
-$grid addGridPatternX [$die xMin] [expr {int(ceil([$die dx] / double($step))) + 1}] $step
-$grid addGridPatternY [$die yMin] [expr {int(ceil([$die dy] / double($step))) + 1}] $step
-set confirmed 0
-set held [dict create]
-foreach candidate $candidates {
-  lassign $candidate type names x0 y0 x1 y1
-  set box [list [to_dbu [expr {$x0 - 1.0}]] [to_dbu [expr {$y0 - 1.0}]] [to_dbu [expr {$x1 + 1.0}]] [to_dbu [expr {$y1 + 1.0}]]]
-  set again [file rootname $report]_box.rpt
-  file delete -force $again
-  drt::check_drc -box $box -output_file $again
-  set found 0
-  foreach {-> type2 sources2 bx0 by0 bx1 by1} [read_markers $again] {
-    if {$type2 eq $type && abs($bx0 - $x0) < 0.001 && abs($by0 - $y0) < 0.001 && abs($bx1 - $x1) < 0.001 && abs($by1 - $y1) < 0.001} {
-      set found 1
+set first [check $report]
+set candidates {}
+foreach marker $first {
+  foreach name [lindex $marker 1] {
+    if {[dict exists $listed $name]} {
+      lappend candidates $marker
+      break
     }
   }
-  puts "eco check: $type at ($x0, $y0) on [join $names {, }]: [expr {$found ? {found again} : {not found again in one tile}}]"
+}
+
+set again {}
+if {[llength $candidates] > 0} {
+  set die [$block getDieArea]
+  set step $::env(ECO_CHECK_STEP)
+  set grid [$block getGCellGrid]
+  $grid resetGrid
+  $grid addGridPatternX [$die xMin] [expr {int(ceil([$die dx] / double($step))) + 1}] $step
+  $grid addGridPatternY [$die yMin] [expr {int(ceil([$die dy] / double($step))) + 1}] $step
+  foreach marker [check [file rootname $report]_$step.rpt] {
+    dict set again [list [lindex $marker 0] {*}[lrange $marker 2 5]] 1
+  }
+}
+
+set confirmed 0
+set held [dict create]
+foreach marker $candidates {
+  lassign $marker type names x0 y0 x1 y1
+  set found [dict exists $again [list $type $x0 $y0 $x1 $y1]]
+  puts "eco check: $type at ($x0, $y0) on [join $names {, }]: [expr {$found ? {in both checks} : {in the first check only}}]"
   if {!$found} continue
   incr confirmed
   foreach name $names {
@@ -79,8 +97,8 @@ foreach candidate $candidates {
     }
   }
 }
-puts [format "eco check: %d markers, %d of them on routed nets, %d found again, %d held nets named there, %d s" \
-  $total [llength $candidates] $confirmed [dict size $held] [expr {[clock seconds] - $start}]]
+puts [format "eco check: %d markers, %d of them on routed nets, %d in both checks, %d held nets named there, %d s" \
+  [llength $first] [llength $candidates] $confirmed [dict size $held] [expr {[clock seconds] - $start}]]
 if {$confirmed > 0} {
   if {[dict size $held] == 0} {
     error "the checker finds $confirmed markers between routed nets alone"
