@@ -15,6 +15,7 @@ ROUTE_TECH_LEF := $(WORK_HOME)/route/tech_route.lef
 FINAL_ODB := $(WORK_HOME)/final/final.odb
 FINAL_GDS := $(WORK_HOME)/final/final.gds
 PNR_UTIL := flow/scripts/pnr_util.tcl
+ROUTED_TIMING := flow/scripts/routed_timing.tcl
 PNR_PYTHON := $(or $(PYTHON_EXE),python3)
 OPENROAD_RUN := timeout 3600 openroad -no_init -no_splash -exit
 
@@ -273,7 +274,7 @@ ECO_ROUTED_NETS := $(ECO_DIR)/routed_nets.txt
 eco: $(ECO_DEF)
 
 $(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl \
-		flow/scripts/eco_splice.py flow/scripts/eco_check.tcl flow/scripts/eco_fill.tcl flow/scripts/clock_slew.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) \
+		flow/scripts/eco_splice.py flow/scripts/eco_check.tcl flow/scripts/eco_fill.tcl flow/scripts/clock_slew.tcl $(PNR_UTIL) $(ROUTED_TIMING) $(wildcard constraints/*.sdc) \
 		$(PLATFORM_STAMP) FORCE
 	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
 
@@ -310,7 +311,7 @@ $(ECO_DEF): $(STAMP_DIR)/eco
 	$(call run_stage,extract,EXTRACT_DEF=$@ EXTRACT_SPEF=$(@D)/after.spef EXTRACT_CHECK_CLOCK_SLEW=1 \
 		$(OPENROAD_RUN),^(after|slew|setup|hold|clock),after)
 
-$(STAMP_DIR)/final: $(ECO_DEF) flow/scripts/final.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
+$(STAMP_DIR)/final: $(ECO_DEF) flow/scripts/final.tcl $(PNR_UTIL) $(ROUTED_TIMING) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(FINAL_ODB): $(STAMP_DIR)/final
@@ -371,7 +372,7 @@ $(VIEWS_DIR)/erft_aut.spef: $(FINAL_ODB)
 
 # The reference pins of the port budgets are chosen over all corners of the views at once.
 $(VIEW_MODES:%=$(VIEWS_DIR)/erft_aut_%.sdc): $(VIEWS_DIR)/erft_aut_%.sdc: $(FINAL_ODB) constraints/erft_aut_%.sdc \
-		constraints/erft_aut_common.sdc flow/scripts/views.tcl $(PNR_UTIL)
+		constraints/erft_aut_common.sdc flow/scripts/views.tcl $(PNR_UTIL) $(ROUTED_TIMING)
 	mkdir -p $(@D)
 	@$(PNR_ENV) VIEW=sdc VIEW_MODE=$* VIEW_CORNERS="$(VIEW_CORNERS)" FUNC_SDC=constraints/erft_aut_$*.sdc \
 		VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD_RUN) flow/scripts/views.tcl > $(@D)/sdc_$*.log 2>&1 \
@@ -387,7 +388,7 @@ $(VIEW_SDC_DIR)/erft_aut_func.sdc: constraints/erft_aut_func.sdc constraints/erf
 
 # Each session writes the main view and then the early view beside it.
 $(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%.lib): $(VIEWS_DIR)/erft_aut_%.lib: $(FINAL_ODB) $(VIEW_SDC_DIR)/erft_aut_func.sdc \
-		flow/scripts/views.tcl $(PNR_UTIL)
+		flow/scripts/views.tcl $(PNR_UTIL) $(ROUTED_TIMING)
 	mkdir -p $(@D)
 	@$(PNR_ENV) VIEW=liberty VIEW_CORNER=$* FUNC_SDC=$(VIEW_SDC_DIR)/erft_aut_func.sdc \
 		DRIVER_SDC=$(VIEW_SDC_DIR)/erft_aut_drivers.sdc VIEWS_DIR=$(VIEWS_DIR) \

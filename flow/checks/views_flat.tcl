@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. scripts pnr_util.tcl]
+source [file join [file dirname [info script]] .. scripts routed_timing.tcl]
 source [file join [file dirname [info script]] views_timing.tcl]
 set_thread_count $::env(NUM_CORES)
 
@@ -8,14 +9,14 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(FINAL_ODB)
 set corners $::env(CHECK_CORNERS)
 if {$::env(CHECK_SDC) == "constraints"} {
-  read_timing_after_tree $corners
+  read_timing_routed $corners [file rootname $::env(FINAL_ODB)].spef
 } else {
   read_corners $corners
   read_sdc_checked $::env(CHECK_SDC)
   source $::env(RC_TCL)
-}
-foreach corner $corners {
-  read_spef -corner $corner [file rootname $::env(FINAL_ODB)].spef
+  foreach corner $corners {
+    read_spef -corner $corner [file rootname $::env(FINAL_ODB)].spef
+  }
 }
 
 # FIGURES

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] pnr_util.tcl]
+source [file join [file dirname [info script]] routed_timing.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
 set_thread_count $::env(NUM_CORES)
 
@@ -11,14 +12,11 @@ set_thread_count $::env(NUM_CORES)
 # eco_splice.py puts their new wiring into the repaired DEF.
 read_db [file rootname $::env(ROUTED_DEF)].odb
 set corners {SS TT FF}
-read_timing_after_tree $corners
+read_timing_routed $corners $::env(EXTRACT_SPEF)
 set block [ord::get_db_block]
 set eco_dir [file dirname $::env(ECO_DEF)]
 file mkdir $eco_dir
 set start [clock seconds]
-foreach corner $corners {
-  read_spef -corner $corner $::env(EXTRACT_SPEF)
-}
 
 proc worst {side} {
   return [get_property [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0] slack]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] pnr_util.tcl]
+source [file join [file dirname [info script]] routed_timing.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
 set_thread_count $::env(NUM_CORES)
 
@@ -15,12 +16,10 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(EXTRACT_DEF)
 set corners {SS TT FF}
-read_timing_after_tree $corners
+read_corners $corners
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(EXTRACT_SPEF)
-foreach corner $corners {
-  read_spef -corner $corner $::env(EXTRACT_SPEF)
-}
+read_timing_routed $corners $::env(EXTRACT_SPEF) 0
 puts "[file tail $::env(EXTRACT_SPEF)]:"
 timing_report $corners
 set report [file rootname $::env(EXTRACT_SPEF)]_slew.rpt

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] pnr_util.tcl]
+source [file join [file dirname [info script]] routed_timing.tcl]
 set_thread_count $::env(NUM_CORES)
 
 read_lef $::env(TECH_LEF)
@@ -6,7 +7,6 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(ECO_DEF)
-read_timing_after_tree
 set block [ord::get_db_block]
 set final_dir [file dirname $::env(FINAL_ODB)]
 file mkdir $final_dir
@@ -27,12 +27,11 @@ write_db $::env(FINAL_ODB)
 write_def [file rootname $::env(FINAL_ODB)].def
 
 # TIMING AFTER EXTRACTION
-# The platform's rules hold one corner, so both corners read the same parasitics.
+# The platform's rules hold one corner, so every corner reads the same parasitics.
+read_corners {SS TT FF}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $final_dir/final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $final_dir/final.spef
-}
+read_timing_routed {SS TT FF} $final_dir/final.spef 0
 timing_report
 foreach scene {SS FF} {
   report_checks -scenes $scene -path_delay max -group_path_count 20 -endpoint_path_count 1 \

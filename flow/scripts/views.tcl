@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] pnr_util.tcl]
+source [file join [file dirname [info script]] routed_timing.tcl]
 set_thread_count $::env(NUM_CORES)
 
 # HAND-OFF VIEWS OF THE FINAL LAYOUT
@@ -223,8 +224,9 @@ switch $::env(VIEW) {
   }
   sdc {
     # The port budgets take as reference the register nearest the mean clock arrival at every
-    # corner that the session loads, so the SDC is read with all corners of the views.
-    read_timing_after_tree $::env(VIEW_CORNERS)
+    # corner that the session loads, so the SDC is read with all corners of the views, after the
+    # final layout's parasitics.
+    read_timing_routed $::env(VIEW_CORNERS) [file rootname $::env(FINAL_ODB)].spef
     set file $::env(VIEWS_DIR)/erft_aut_$::env(VIEW_MODE).sdc
     write_sdc -no_timestamp $file
     set in [open $file]
@@ -238,8 +240,7 @@ switch $::env(VIEW) {
   }
   liberty {
     set corner $::env(VIEW_CORNER)
-    read_timing_after_tree [list $corner]
-    read_spef -corner $corner [file rootname $::env(FINAL_ODB)].spef
+    read_timing_routed [list $corner] [file rootname $::env(FINAL_ODB)].spef
     set model [file dirname $::env(DRIVER_SDC)]/erft_aut_${corner}_model.lib
     write_timing_model -library_name erft_aut_$corner -cell_name erft_aut -scene $corner $model
 
