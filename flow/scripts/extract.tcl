@@ -17,6 +17,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(EXTRACT_DEF)
 set corners {SS TT FF}
 read_corners $corners
+source $::env(RC_TCL)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(EXTRACT_SPEF)
 read_timing_routed $corners $::env(EXTRACT_SPEF) 0

@@ -29,6 +29,7 @@ write_def [file rootname $::env(FINAL_ODB)].def
 # TIMING AFTER EXTRACTION
 # The platform's rules hold one corner, so every corner reads the same parasitics.
 read_corners {SS TT FF}
+source $::env(RC_TCL)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $final_dir/final.spef
 read_timing_routed {SS TT FF} $final_dir/final.spef 0

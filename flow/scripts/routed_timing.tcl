@@ -6,8 +6,10 @@
 # before them, as read_timing_after_tree does for the stages up to the route, it picked a register
 # whose arrival on the routed wires lay far from the mean: on run 015's final layout the worst hold
 # at FF read +8.0 ps that way and +5.0 ps with the SDC read after the SPEF, at scan_in[1], where
-# sign-off read +5.2 ps. A session that extracted the layout has read its corners already and
-# passes read_libs 0.
+# sign-off read +5.2 ps. A session that extracts the layout reads its corners and the platform's
+# RC settings before the extraction, since those set the via resistances that the extraction
+# takes (without them, one input net of run 015's routed layout extracted at 49 ohms against 111),
+# and passes read_libs 0.
 proc read_timing_routed {corners spef {read_libs 1}} {
   if {$read_libs} {
     read_corners $corners
