@@ -240,7 +240,14 @@ switch $::env(VIEW) {
   }
   liberty {
     set corner $::env(VIEW_CORNER)
-    read_timing_routed [list $corner] [file rootname $::env(FINAL_ODB)].spef
+    # This session reads the SDC before the parasitics. Read after them, its clock-to-output arcs
+    # at the two lightest loads came out equal to each other and to the value at the SDC's own 4 fF
+    # load (run 016, 467.39 ps at 1.44 and 2.88 fF on axil_arready at SS, against 459.42 and 463.70
+    # with this order), and the Liberty check failed at SS on output hold by 2.7 to 3.1 ps against
+    # its 2.0 ps tolerance. The arcs are measured from the clock port, so the port budgets'
+    # reference register does not enter them.
+    read_timing_after_tree [list $corner]
+    read_spef -corner $corner [file rootname $::env(FINAL_ODB)].spef
     set model [file dirname $::env(DRIVER_SDC)]/erft_aut_${corner}_model.lib
     write_timing_model -library_name erft_aut_$corner -cell_name erft_aut -scene $corner $model
 
