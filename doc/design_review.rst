@@ -43,7 +43,7 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - In scan shift and from random start states, the SRAM enables and addresses are random, and the SRAM model sees a read and a write of one word in one cycle (about 12 times per scan load, 1.55% per random start).
      - medium
      - wen_in and ren_in are ANDed with the core's synchronized reset and the inverse of scan_mode.
-     - the project's scan shift simulation through every chain with the SRAM model's collision check on, runs 008 and 012 (8 chains, 5,106 flops, 1,465 shift cycles, no collision), signoff gatesim in runs 007, 008 and 012 (24 of 24, in 012 with scan_mode raised in mid-traffic), and the scan timing check, run 012 (every scan input has a hold check at FF in func and shift)
+     - the project's scan shift simulation through every chain with the SRAM model's collision check on, runs 008, 012 and 016 (8 chains, 5,106 flops, 1,465 shift cycles, no collision), signoff gatesim in runs 007, 008, 012 and 016 (24 of 24, from 012 on with scan_mode raised in mid-traffic), and the scan timing check, runs 012 and 016 (every scan input has a hold check at FF in func and shift)
    * - R7
      - rst_core_n falls just after edge k-1. cmd_ready and din_ready are registers with a synchronous reset and stay high until edge k, so a descriptor or beat is taken at edge k as the queue clears and is lost without a flag. AXI4-Lite is the same on the cfg side, and the enable reaches the core for two more edges.
      - medium
@@ -53,17 +53,17 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - The placeholder SRAM Liberty charges 1.345 pJ on both edges of both clocks, and signoff's macro_mw adds to it, so sign-off would count 7.7 mW per SRAM against the specification's 2 mW.
      - high
      - The flow and signoff read a run-time copy of the SRAM Liberty without power tables, timing unchanged, and macro_mw gives the 2 mW. The figure is an estimate.
-     - signoff power, runs 008 and 012: 37.70 mW, of which 16.1 mW is the eight SRAMs at 2 mW each
+     - signoff power, runs 008, 012 and 016: 37.70 mW (37.72 mW in 016), of which 16.1 mW is the eight SRAMs at 2 mW each
    * - R9
      - At about 43 mW (3 W/mm2), point feeds on a 50 um lattice put 4 to 9 VDD points over the block and give 2.1 to 5.5% static drop in a lower-bound model, against 2.5%.
      - high
      - Bumps on a 40 um lattice per rail, each landing on the M7 straps under a 10 um pad, with the grid designed for the registration with the fewest bumps over the block. Heavier M7 over the SRAM field and heavier M6.
-     - signoff ir with the integration notes' sources at the fewest-bumps registration: run 007 failed (3.36% VDD, 2.85% VSS, on rows without via stacks beside the SRAM field); runs 008 and 012, after the grid fix, 1.32% on VDD and 1.96% on VSS
+     - signoff ir with the integration notes' sources at the fewest-bumps registration: run 007 failed (3.36% VDD, 2.85% VSS, on rows without via stacks beside the SRAM field); runs 008, 012 and 016, after the grid fix, 1.32% on VDD and 1.96% on VSS (1.95% in 016)
    * - R10
      - The SRAMs' typical-only hold is 50 ps at every corner, but a clock advance built at SS shrinks to about 0.58 of itself at FF. An advance of 50 ps at SS leaves -2 to -7 ps of hold at FF on 640 SRAM input pins.
      - medium
      - The advance is at least 50 ps at FF (about 85 ps at SS), taken from the write, address and enable paths, which keep about 700 ps at SS.
-     - clock-tree stage, runs 003 (SRAM clock lead 99.4 ps at SS and 62.9 ps at FF) and 012 (97.0 and 63.6 ps), then signoff slack, runs 008 and 012 (hold +1.2 ps at FF over all endpoints, SRAM inputs included; the SRAM's paths are estimates on its typical-only view)
+     - clock-tree stage, runs 003 (SRAM clock lead 99.4 ps at SS and 62.9 ps at FF) and 012 and 015 (97.0 and 63.6 ps), then signoff slack, runs 008, 012 and 016 (hold at FF over all endpoints, SRAM inputs included, +1.2 ps in 012 and +7.6 ps in 016; the SRAM's paths are estimates on its typical-only view)
    * - R11
      - Only M6 runs east to west over the SRAMs. The east pairs' write data and the west pairs' capture outputs put about 256 wires over each SRAM, more than 80% of M6's routable tracks there.
      - medium
@@ -73,7 +73,7 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - One ICGx1 driving a 64-flop lane group (about 40 fF) gives 170 to 340 ps of clock slew at TT, against ASAP7's 60 ps at the clock pins.
      - low
      - The tree is built below each gate.
-     - clock-tree stage, run 003 (worst clock-pin slew 52 ps at SS), then signoff clocks, runs 008 and 012 (clock-pin slew 56.0 ps at TT, at most 60)
+     - clock-tree stage, run 003 (worst clock-pin slew 52 ps at SS), then signoff clocks, runs 008, 012 and 016 (clock-pin slew 56.0 ps at TT in 012 and 48.0 ps in 016, at most 60; run 014's layout failed at 69.9 ps on a leaf net that the route stage laid on M2 and M3, which the ECO stage now routes again)
    * - R13
      - Route-bit copies for each lane pair drive 128 selects at the levels that pair lanes 1 apart, not the 32 to 64 assumed.
      - low

@@ -94,7 +94,7 @@ Views
      - views/erft_aut_func.sdc, erft_aut_shift.sdc
      - constraints of the ``func`` and ``shift`` modes as plain SDC
 
-The SDC is written back with ``write_sdc`` from a session that has read the final layout and the constraints with SS, TT and FF loaded. It needs no install path and no other file. Its port budgets are input and output delays against one reference clock pin per clock, chosen over all three corners. It keeps the OpenSTA setting ``sta_preset_clear_arcs_enabled``, which times the reset clears to the readys and valids; another timer needs its own setting for those arcs.
+The SDC is written back with ``write_sdc`` from a session that has read the final layout, its parasitics and then the constraints, with SS, TT and FF loaded. It needs no install path and no other file. Its port budgets are input and output delays against one reference clock pin per clock, the register nearest the mean arrival over all three corners on the routed wires. Before release 1.1 the constraints were read before the parasitics, and the pin was picked on no wires (runs/015). It keeps the OpenSTA setting ``sta_preset_clear_arcs_enabled``, which times the reset clears to the readys and valids; another timer needs its own setting for those arcs.
 
 Each corner's Liberty views are written in a session that loads that corner alone, since with several corners loaded a fast view takes the slow clock-to-output and hides hold misses at the top. ``write_timing_model`` leaves out the derates and gives hold the longest clock-to-output path, so the check and clock-to-output values are measured again on the flat block, from the first load of each port with the SDC's input drivers. The checks keep the block's 5% derates. The arcs are nominal, so that the cluster's own derates apply to them, and the earliest arcs go into the ``_min`` view. The SRAMs' timing inside the views rests on their typical-only model and is an estimate.
 
@@ -104,7 +104,7 @@ Each corner's Liberty views are written in a session that loads that corner alon
 - Each mode's SDC on the flat block at SS, TT and FF: every port's arrival or required time and every port group's worst slack equal to those of the constraints, within 0.01 ps.
 - Each corner's Liberty views in a top that holds the block alone, under the functional SDC: the worst setup and hold slack of the cmd, din, dout and AXI4-Lite inputs and outputs within 2.0 ps of the flat block's. The driving cell at the top sees the view's single pin capacitance, where the flat timer takes the low end of the pin buffer's range for early arrivals. At SS that moves the early clock edge by 1.4 ps and a data input by 0.3 ps, and the load interpolation adds under 0.1 ps.
 
-In run 012 every check passed. The table gives the worst slack in ps of the flat block and of the views at the top.
+In run 016 every check passed. The table gives the worst slack in ps of the flat block and of the views at the top.
 
 .. list-table::
    :header-rows: 1
@@ -119,131 +119,131 @@ In run 012 every check passed. The table gives the worst slack in ps of the flat
      - FF view
    * - cmd_* inputs
      - setup
-     - 17.6
-     - 19.1
-     - 120.8
-     - 121.7
-     - 174.1
-     - 174.6
+     - 32.2
+     - 33.7
+     - 137.9
+     - 138.9
+     - 190.5
+     - 191.0
    * - cmd_* inputs
      - hold
-     - 30.4
-     - 30.9
-     - 22.3
-     - 22.6
-     - 16.7
-     - 17.0
+     - 19.8
+     - 20.2
+     - 13.1
+     - 13.4
+     - 7.9
+     - 8.2
    * - cmd_* outputs
      - setup
-     - 131.3
-     - 131.7
-     - 226.1
-     - 226.6
-     - 281.0
-     - 281.4
+     - 110.9
+     - 111.3
+     - 209.1
+     - 209.5
+     - 265.7
+     - 266.1
    * - cmd_* outputs
      - hold
-     - 100.5
-     - 101.6
-     - 63.3
-     - 63.9
-     - 41.0
-     - 41.3
+     - 113.8
+     - 114.9
+     - 74.3
+     - 74.9
+     - 51.3
+     - 51.6
    * - din_* inputs
      - setup
-     - 32.1
-     - 33.6
-     - 165.4
-     - 166.4
-     - 235.2
-     - 235.8
-   * - din_* inputs
-     - hold
-     - 30.2
-     - 31.0
-     - 25.2
-     - 25.7
-     - 16.3
-     - 16.7
-   * - din_* outputs
-     - setup
-     - 201.4
-     - 201.8
-     - 302.9
-     - 303.3
-     - 360.8
-     - 361.3
-   * - din_* outputs
-     - hold
-     - 81.6
-     - 82.7
      - 47.7
-     - 48.3
-     - 26.8
-     - 27.0
+     - 49.2
+     - 178.4
+     - 179.4
+     - 246.9
+     - 247.6
+   * - din_* inputs
+     - hold
+     - 16.4
+     - 17.1
+     - 15.5
+     - 16.0
+     - 7.2
+     - 7.5
+   * - din_* outputs
+     - setup
+     - 186.0
+     - 186.5
+     - 290.1
+     - 290.5
+     - 348.7
+     - 349.2
+   * - din_* outputs
+     - hold
+     - 92.6
+     - 93.7
+     - 56.9
+     - 57.5
+     - 35.8
+     - 36.0
    * - dout_* inputs
      - setup
-     - 38.3
-     - 39.7
-     - 157.1
-     - 158.1
-     - 223.4
-     - 224.0
+     - 62.0
+     - 63.5
+     - 177.9
+     - 178.9
+     - 242.5
+     - 243.1
    * - dout_* inputs
      - hold
-     - 34.4
-     - 34.9
-     - 26.1
-     - 26.4
-     - 18.2
-     - 18.4
+     - 47.1
+     - 47.5
+     - 29.6
+     - 29.9
+     - 17.2
+     - 17.4
    * - dout_* outputs
      - setup
-     - 90.7
-     - 91.2
-     - 180.0
-     - 180.5
-     - 226.7
-     - 227.5
+     - 69.2
+     - 69.7
+     - 164.8
+     - 165.3
+     - 216.7
+     - 217.2
    * - dout_* outputs
      - hold
-     - 68.1
-     - 69.3
-     - 41.8
-     - 42.5
-     - 26.2
-     - 26.5
+     - 82.7
+     - 83.9
+     - 54.3
+     - 55.0
+     - 38.2
+     - 38.5
    * - axil_* inputs
      - setup
-     - 461.8
-     - 463.2
-     - 618.3
-     - 619.2
+     - 461.1
+     - 462.6
+     - 617.4
+     - 618.4
+     - 702.8
      - 703.4
-     - 704.0
    * - axil_* inputs
      - hold
+     - 49.7
      - 50.6
-     - 51.5
+     - 24.8
      - 25.4
-     - 26.1
-     - 10.0
-     - 10.5
+     - 8.2
+     - 8.5
    * - axil_* outputs
      - setup
-     - 704.4
-     - 704.8
-     - 774.8
-     - 775.2
-     - 811.1
-     - 811.6
+     - 689.6
+     - 690.0
+     - 760.6
+     - 761.0
+     - 797.8
+     - 798.3
    * - axil_* outputs
      - hold
-     - 59.6
-     - 60.7
+     - 59.8
+     - 60.9
      - 30.1
      - 30.7
-     - 13.1
-     - 13.3
+     - 12.9
+     - 13.2
 
-The views read 0.2 to 1.5 ps more slack than the flat block, never less. The reset bounds are not compared, since a top cannot ignore the reference pin's latency for those paths alone, and the scan ports are not judged. In run 012 the block met hold at FF by 1.2 ps in its own sign-off. A cluster that times the block flat, or from the views, should expect a few ps less and keep its own hold margin at the block's ports.
+The views read 0.2 to 1.5 ps more slack than the flat block, never less. The reset bounds are not compared, since a top cannot ignore the reference pin's latency for those paths alone, and the scan ports are not judged. In run 016 the block met hold at FF by 7.6 ps in its own sign-off, on the input ``din_data[360]``, where the flat block reads 7.2 ps at the din inputs and the view 7.5 ps. The reference register of the views' SDC (``u_entry.g_level[3].g_lane[6].g_middle.middle[10]`` for clk_core) is not the one that sign-off's own session picked (``u_out_stage.g_lane[1].tail_word[46]``); both lie near the mean arrival. A cluster that times the block flat, or from the views, should keep its own hold margin at the block's ports.

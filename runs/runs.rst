@@ -171,3 +171,25 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 
      - 
      - 014-incremental-eco-route.rst
+   * - 015
+     - f1189ea, de15ec8
+     - make (signoff and views) from a clean checkout, ECO routing 830 of 30,439 nets
+     - +33.2
+     - 0
+     - +7.9 SS, +5.2 FF
+     - 0
+     - drc pass, 0 router markers; routing check tool row
+     - 29,276
+     - 4,130.9
+     - 015-incremental-eco-make.rst
+   * - 016
+     - fb7ef74, 2276ae8 (views)
+     - make (signoff and views) in run 015's clone, the ECO stage and later again with the SDC read after the parasitics
+     - +32.5
+     - 0
+     - +7.9 SS, +7.6 FF
+     - 0
+     - drc pass, 0 router markers; routing check tool row
+     - 29,278
+     - 4,131.1
+     - 016-eco-sign-off-reference.rst

@@ -1,15 +1,15 @@
 name,figure,value
 erft_aut,bench_limb_cycles,16416
-erft_aut,cell_area_um2,4127.44
+erft_aut,cell_area_um2,4131.11
 erft_aut,core_area_um2,11556.8
 erft_aut,die_area_um2,12508.1
 erft_aut,excepted_endpoints,2078
 erft_aut,exceptions,7
-erft_aut,hold_slack_ns,0.001245
+erft_aut,hold_slack_ns,0.007629
 erft_aut,max_delays_ns,12.829
 erft_aut,period_ns,0.943
-erft_aut,power_mw,37.6963
-erft_aut,setup_slack_ns,0.036978
+erft_aut,power_mw,37.7218
+erft_aut,setup_slack_ns,0.032494
 erft_aut,synth_cells,25323
 erft_aut,timed_endpoints,23041
-erft_aut,wire_length_um,211697
+erft_aut,wire_length_um,213423
