@@ -43,7 +43,7 @@ The drain rule costs a gap of about the pipeline latency plus one scratchpad rou
 Power
 -----
 
-The block has one supply pair, VDD and VSS. We estimate about 43 mW at TT (ERFT-AUT plan, Power), of which the SRAMs' part rests on the specification's 2 mW each, because the SRAM model has no real power data.
+The block has one supply pair, VDD and VSS. The plan estimates about 43 mW at TT (ERFT-AUT plan, Power), of which the SRAMs' part rests on the specification's 2 mW each, because the SRAM model has no real power data.
 
 The chip's bumps land directly on the block's M7 straps. The block's grid assumes:
 

@@ -1,7 +1,7 @@
 010 Tests for three mutant survivors
 ====================================
 
-Mutant draws with seeds 1 and 2 left three survivors that no test reached: the SRAM enable's scan_mode term stuck at 1, the DONE read decode, and bit 1 of the request generator's count of descriptors in flight. We added a test in the interface's terms for each. The bench already has the twelve runs that the sign-off allows, so each test extends an existing run and the plusargs list in design.json is unchanged. The RTL was not changed.
+Mutant draws with seeds 1 and 2 left three survivors that no test reached: the SRAM enable's scan_mode term stuck at 1, the DONE read decode, and bit 1 of the request generator's count of descriptors in flight. Each got a test in the interface's terms. The bench already has the twelve runs that the sign-off allows, so each test extends an existing run and the plusargs list in design.json is unchanged. The RTL was not changed.
 
 Tests added
 -----------
@@ -20,7 +20,7 @@ Tests added
      - A second pass 1 starts while the first still has beats in the tile buffer, and the output is then held. STATUS must read 0x01 with the queue empty and 0x11 once a pass 2 waits behind them. The output then runs in bursts, the pass 2 must wait for both, and the pair is checked end to end.
    * - test=axi,seed=6
      - DONE decode
-     - DONE steps through the counts 4 to 11, which cover every pattern of its three low bits, with ERROR set to the complement of those bits. At each count we read 0x00 to 0x0F and the unmapped words 0x10, 0x1C, 0x2C, 0x3F, 0x4C, 0x8C, 0xCC and 0xFC, and every answer is checked against the register model.
+     - DONE steps through the counts 4 to 11, which cover every pattern of its three low bits, with ERROR set to the complement of those bits. At each count the bench reads 0x00 to 0x0F and the unmapped words 0x10, 0x1C, 0x2C, 0x3F, 0x4C, 0x8C, 0xCC and 0xFC, and every answer is checked against the register model.
 
 The first version of the scan check asked only for one wrong lane in each beat, and the seed-1 mutant still passed. That mutant frees the enable of one SRAM bank, so one lane of every beat came through intact. The check now asks for every lane, and it failed on the mutant with lines such as::
 
@@ -80,7 +80,7 @@ The twelve runs now simulate 1,146 us instead of 1,027 us. The runs of test=axi,
 Survivor
 --------
 
-The DONE decode mutant (seed 2, number 22) stays. With it on, every read in every run returned the model's word, including all the DONE, ERROR and unmapped reads above, and word 2 still read ERROR while word 3 still read the count. We found no read that tells it apart from the design, so we take it to be equivalent in function. The tool's equivalence proof for it ran out of time without a verdict.
+The DONE decode mutant (seed 2, number 22) stays. With it on, every read in every run returned the model's word, including all the DONE, ERROR and unmapped reads above, and word 2 still read ERROR while word 3 still read the count. No read was found that tells it apart from the design, so it is taken to be equivalent in function. The tool's equivalence proof for it ran out of time without a verdict.
 
 Not checked
 -----------

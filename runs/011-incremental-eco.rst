@@ -11,7 +11,7 @@ The floorplan now takes the die (0 0 102.492 122.040) and the core (2.160 2.160 
 Shift timing below the clock gates
 ----------------------------------
 
-The kit's Liberty makes the clock arc of every ICG cell conditional on ``(ENA) + (!ENA * SE)``. With SE held at 1 by the shift SDC, OpenSTA passes no clock through the gate. The flow's own sessions used the kit's Liberty, so placement did not check shift endpoints, and the comment said so. We measured run 008's final database at FF with flow/checks/scan_timing.tcl:
+The kit's Liberty makes the clock arc of every ICG cell conditional on ``(ENA) + (!ENA * SE)``. With SE held at 1 by the shift SDC, OpenSTA passes no clock through the gate. The flow's own sessions used the kit's Liberty, so placement did not check shift endpoints, and the comment said so. Run 008's final database was measured at FF with flow/checks/scan_timing.tcl:
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ The platform setup now removes the condition from its copy of the SEQ Liberty fo
 Cause of run 007's 838,443 violations
 -------------------------------------
 
-We repeated run 007's incremental ECO on run 008's routed database, where the repair adds 3 slew buffers and 371 hold buffers, and read the detailed router's first pass. Each trial changed one thing.
+Run 007's incremental ECO was repeated on run 008's routed database, where the repair adds 3 slew buffers and 371 hold buffers, and the detailed router's first pass was read. Each trial changed one thing.
 
 .. list-table::
    :header-rows: 1

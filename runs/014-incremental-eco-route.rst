@@ -46,7 +46,7 @@ A first trial of attempt 1 without the limit of 8 iterations kept the same 5 mar
 Cause of the markers that stayed
 --------------------------------
 
-We listed the shapes around the short between ``_03845_`` and ``_12325_`` on M2, at x 62.239 to 62.303 um and y 26.064 to 26.082 um, from the scratch session's database. ``_03845_`` is the input net of the new hold buffer ``hold150`` (HB4xp67, at 62.262, 25.920). The router reached the buffer's A pin with a VIA12 at x 62.275 to 62.303 and an M2 stub from 62.244 to 62.298, on the track at y 26.073. The held net ``_12325_`` runs an M2 wire on that same track from x 61.740 to 62.694, across the whole buffer. The router may not move a held wire, so the short stayed through every iteration. With ``_12325_`` routed as well in attempt 2, the short cleared. Each of the other four markers of attempt 1 also named one listed net and one held net, and attempt 2 cleared them all. Their shapes were not listed.
+The shapes around the short between ``_03845_`` and ``_12325_`` on M2, at x 62.239 to 62.303 um and y 26.064 to 26.082 um, were listed from the scratch session's database. ``_03845_`` is the input net of the new hold buffer ``hold150`` (HB4xp67, at 62.262, 25.920). The router reached the buffer's A pin with a VIA12 at x 62.275 to 62.303 and an M2 stub from 62.244 to 62.298, on the track at y 26.073. The held net ``_12325_`` runs an M2 wire on that same track from x 61.740 to 62.694, across the whole buffer. The router may not move a held wire, so the short stayed through every iteration. With ``_12325_`` routed as well in attempt 2, the short cleared. Each of the other four markers of attempt 1 also named one listed net and one held net, and attempt 2 cleared them all. Their shapes were not listed.
 
 Run 011 found its shorts at the same place, beside the same kind of new cell. Why its attempts left them, with the named nets routed again, was not found. Those attempts routed on the database itself, over the route stage's guides, and this stage uses neither.
 
