@@ -274,7 +274,7 @@ ECO_ROUTED_NETS := $(ECO_DIR)/routed_nets.txt
 eco: $(ECO_DEF)
 
 $(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl \
-		flow/scripts/eco_splice.py flow/scripts/eco_check.tcl flow/scripts/eco_fill.tcl flow/scripts/clock_slew.tcl $(PNR_UTIL) $(ROUTED_TIMING) $(wildcard constraints/*.sdc) \
+		flow/scripts/eco_splice.py flow/scripts/eco_check.tcl flow/scripts/gcell_grid.tcl flow/scripts/eco_fill.tcl flow/scripts/clock_slew.tcl $(PNR_UTIL) $(ROUTED_TIMING) $(wildcard constraints/*.sdc) \
 		$(PLATFORM_STAMP) FORCE
 	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
 

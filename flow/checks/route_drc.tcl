@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. scripts gcell_grid.tcl]
 set_thread_count $::env(DRC_THREADS)
 
 proc fail {message} {
@@ -29,14 +30,7 @@ if {$block eq "NULL" || [llength [$block getNets]] == 0} {
 # seven gcells apart, and a 600 nm grid gave 127 others on its own lines. The grid is therefore
 # made so coarse that one tile covers the die, which the checker then runs on one thread.
 set die [$block getDieArea]
-set step [expr {int(ceil(max([$die dx], [$die dy]) / 7.0 / 1000.0)) * 1000}]
-set grid [$block getGCellGrid]
-if {$grid eq "NULL"} {
-  set grid [odb::dbGCellGrid_create $block]
-}
-$grid resetGrid
-$grid addGridPatternX [$die xMin] [expr {int(ceil([$die dx] / double($step))) + 1}] $step
-$grid addGridPatternY [$die yMin] [expr {int(ceil([$die dy] / double($step))) + 1}] $step
+set_gcell_step $block [expr {int(ceil(max([$die dx], [$die dy]) / 7.0 / 1000.0)) * 1000}]
 
 # CHECK
 set report $::env(DRC_REPORT)

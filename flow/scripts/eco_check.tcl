@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] pnr_util.tcl]
+source [file join [file dirname [info script]] gcell_grid.tcl]
 set_thread_count $::env(ROUTE_THREADS)
 
 # ECO: THE ROUTER'S CHECKER ON THE SPLICED LAYOUT
@@ -72,12 +73,8 @@ foreach marker $first {
 
 set again {}
 if {[llength $candidates] > 0} {
-  set die [$block getDieArea]
   set step $::env(ECO_CHECK_STEP)
-  set grid [$block getGCellGrid]
-  $grid resetGrid
-  $grid addGridPatternX [$die xMin] [expr {int(ceil([$die dx] / double($step))) + 1}] $step
-  $grid addGridPatternY [$die yMin] [expr {int(ceil([$die dy] / double($step))) + 1}] $step
+  set_gcell_step $block $step
   foreach marker [check [file rootname $report]_$step.rpt] {
     dict set again [list [lindex $marker 0] {*}[lrange $marker 2 5]] 1
   }
