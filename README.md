@@ -38,7 +38,7 @@ The figures come from run 016: `make signoff` and `make views` at commit fb7ef74
 
 ## Release 1.1
 
-Release 1.1 is the block as run 016 built it: the RTL, testbench, reference model, constraints and flow of this repository, the routed layout in build/erft_aut/final (final.gds, final.odb, final.def, final.spef), and the hand-off views in build/erft_aut/views (abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF with an early view each, SPEF, and plain SDC for func and shift). doc/integration.rst says what the chip and the cluster must provide around it. The tag v1.1 marks the release commit, which differs from run 016's commit fb7ef74 in the views' Liberty session (commit 2276ae8, with which run 016 wrote its views) and in documents and run records. Release 1.0 (tag v1.0, run 012) routed every signal wire again in its ECO stage. In 1.1 the ECO stage keeps the routed wires: a scratch session routes only the nets that the repair changed, and the clock nets with a pin over 57 ps, while it holds every other net's wires, and the router's checker reads each result (runs/014 to 016). The sessions after the route read the SDC after the routed parasitics, so that the port budgets' reference register is picked on the routed wires, as in sign-off (run 015).
+Release 1.1 is the block as run 016 built it: the RTL, testbench, reference model, constraints and flow of this repository, the routed layout in build/erft_aut/final (final.gds, final.odb, final.def, final.spef), and the hand-off views in build/erft_aut/views (abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF with an early view each, SPEF, and plain SDC for func and shift). doc/integration.rst says what the chip and the cluster must provide around it. The tag v1.1 marks the release commit, which differs from run 016's commit fb7ef74 in the views' Liberty session (commit 2276ae8, with which run 016 wrote its views), in one gcell-grid procedure shared by the ECO check and the router's DRC check (commit d8ecef7, which gave the same markers on run 015's first splice and 0 on run 016's final layout), and in documents and run records. A `make` at the tag runs the ECO stage again, since its check's script changed. Release 1.0 (tag v1.0, run 012) routed every signal wire again in its ECO stage. In 1.1 the ECO stage keeps the routed wires: a scratch session routes only the nets that the repair changed, and the clock nets with a pin over 57 ps, while it holds every other net's wires, and the router's checker reads each result (runs/014 to 016). The sessions after the route read the SDC after the routed parasitics, so that the port budgets' reference register is picked on the routed wires, as in sign-off (run 015).
 
 Closed: every sign-off check apart from the routing tool row, every own check on the final layout with its bad-input case, the views read back, the outline fixed at RTL freeze, timing of every scan input in shift, and the incremental ECO (834 of 30,441 nets routed again, 0 router violations, hold at FF +7.2 ps in the flow's extraction and +7.6 ps in sign-off against the 8 ps aimed at).
 
