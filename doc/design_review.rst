@@ -3,7 +3,7 @@ ERFT-AUT design review
 
 The plan was reviewed before design work, against the specification and the plan alone. The review worked concrete cases through it step by step: descriptor sequences and resets against the data stream, stalls against the pipeline, area and pin counts against the floorplan, and the timing, clock and power budgets across corners. Only faults that could be shown with a failing case were kept. The review also rebuilt the two-pass construction in a script, with the skewed banks, rotations, exit maps and row offsets, and every residue landed in its slot for g = 1, 3, 5, 25, N-1, N+1, 2N-1 and random odd g. All 2^20 settings of the 1, 2, 4, 2, 1 Benes network give the 40,320 lane permutations, which include all 32 affine codes, and the latency table walks to 15 edges.
 
-A second review, of the descriptor, the scratchpad ordering and the crossings between the clocks as they were then, found S1 to S4. The plan and ERFT-AUT interface carry every fix below.
+A second review, of the descriptor, the scratchpad ordering and the crossings between the clocks as they were then, found S1 to S4. A review of the PROGRESS change of release 1.2 read the proposed register against the interface, the plan and aut_regs, and found P1 to P5. Row P0 is the change itself. The plan and ERFT-AUT interface carry every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +99,33 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - medium
      - The flags live in aut_regs on clk_cfg. Each error event is held for two core cycles, so one cfg edge samples it, and a set wins over a clear on that edge.
      - ``bench run test=errors`` (error on the clearing write's edge and on the core edge either side of it, for each flag)
+   * - P0
+     - A seven-limb pass under steady dout backpressure runs 57,344 beats between two DONE counts, and one stalled on dout runs none. The cluster's driver reads the same DONE in both cases and cannot tell a slow job from a stalled one.
+     - medium
+     - PROGRESS at 0x10 counts the output beats of the oldest descriptor not yet completed (release 1.2, placed into release 1.1's layout by ECO).
+     - every bench run but ``test=workload``, on the patched RTL and on the synthesized and final netlists of release 1.2 (signoff gatesim)
+   * - P1
+     - The last beat is accepted on core edge e and PROGRESS returns to 0 there, but DONE counts the descriptor on the first clk_cfg edge after e (e+1 or e+2). A read in between sees PROGRESS 0 and DONE not yet counted, and rst_core_n asserted in that window can lose the descriptor from DONE. Clearing PROGRESS on the DONE edge instead would lose the next descriptor's first beats.
+     - high
+     - PROGRESS clears on the last beat's edge. The interface states the window, what a read in it returns, and when a core reset loses the descriptor from DONE.
+     - ``bench run test=elements`` and ``test=stalls`` (reads on e, e+1, e+2 and later, with e on and off a clk_cfg edge), ``test=reset_core`` (core reset after e and after e+1, with e on and off a clk_cfg edge)
+   * - P2
+     - The nearest clk_core leaves to the output stage lie below the output gate, whose enable falls after two stalled cycles. A count clocked there gets no edge for the beat that leaves on the first edge after the stall, so PROGRESS reads one short and carries into the next descriptor.
+     - medium
+     - The count is clocked from an ungated clk_core leaf (eco/progress/patch.tcl picks only leaves with no clock gate above them).
+     - ``bench run test=stalls`` (nine descriptor ends whose last beat leaves on the first edge after a stall), run on the final netlist by signoff gatesim
+   * - P3
+     - rst_core_n asserts with no relation to clk_core, so the synchronous clear can reach some bits of the count on one edge and the rest on the next, and a read returns neither the count nor 0 (0x1FFF becomes 0x1FC0).
+     - low
+     - The interface states what a read in the first edges after the assertion may return.
+     - ``bench run test=reset_core`` (reads on the four edges after a core reset asserted just after and just before an edge)
+   * - P4
+     - The count sits beside aut_regs, where the nearest chain is the clk_cfg chain. Stitching clk_core flops into it mixes the clocks in one chain.
+     - medium
+     - The new flops join the nearest chain of their own clock.
+     - scan shift through every chain and the floorplan check's one clock per chain, on release 1.2's final layout
+   * - P5
+     - Flat synthesis names combinational cells by counters, so a diff of the whole changed synthesis against the start netlist touches most of the block and breaks its placement.
+     - medium
+     - The change alone is synthesized and spliced in by register and port names, and signoff's equiv proves the result equal to the whole changed synthesis.
+     - signoff frozen (placement kept) and equiv on release 1.2

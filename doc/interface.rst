@@ -203,7 +203,24 @@ The register file is an AXI4-Lite slave on clk_cfg with one outstanding access e
      - 31:0 count
      - RO
      - 0
-     - descriptors completed, counting each on its last output beat, wrapping at 2^32
+     - descriptors completed, wrapping at 2^32
+   * - 0x10
+     - PROGRESS
+     - 15:0 count
+     - RO
+     - 0
+     - output beats of the oldest descriptor not yet completed that have been accepted on dout; bits 31:16 read 0
+
+Completion and progress
+-----------------------
+
+PROGRESS counts the output beats of the oldest descriptor that has not completed. It rises by one on each clk_core edge that accepts a beat on dout and returns to 0 on the edge e that accepts the descriptor's last beat, so it runs from 0 to limbs x 8,192 - 1. A beat of the next descriptor accepted on edge e+1 is counted on that edge. While dout_ready is low the count holds. The count lives in the core domain: rst_core_n clears it, since the descriptor in flight is abandoned, and rst_cfg_n leaves it, so a read after a cfg reset returns the core's current count.
+
+DONE counts the descriptor on the first clk_cfg edge after edge e, which is edge e+1 or e+2. Between e and that clk_cfg edge the descriptor is complete in PROGRESS but not yet in DONE.
+
+A read returns PROGRESS as it stood after the clk_core edge before the clk_cfg edge that accepts the read. A beat accepted on the accepting edge itself is therefore not in the value, while DONE, like every register on clk_cfg, is read as it stood before that edge's update.
+
+rst_core_n asserts with no relation to clk_core, and the clear reaches the bits of the count on different edges when the assertion lies close to an edge. With the assertion between edges k-1 and k, the count after edge k is any mix of the bits of the count before edge k, of that count plus one, and zeros. A read accepted on edge k returns the count after edge k-1 as usual, a read accepted on edge k+1 can return that mix, and a read accepted on edge k+2 or later returns 0 until beats flow again.
 
 Requests that meet
 ------------------
@@ -213,6 +230,12 @@ Requests that meet
 - A command presented while the queue is full waits with cmd_valid high until cmd_ready rises.
 - A descriptor at the head of the queue as the enable is cleared either starts or stays queued (see Descriptor).
 - Two error events in quick succession set their flags once. The DONE count counts every completed descriptor, since two completions are at least 8,192 cycles apart.
+- A read of PROGRESS accepted on the edge of a dout transfer returns the count without that beat.
+- A read of PROGRESS accepted on edge e, the edge of a descriptor's last beat, returns limbs x 8,192 - 1. DONE read on that edge does not yet count the descriptor.
+- A read accepted on the first clk_cfg edge after e returns PROGRESS 0, or 1 if that edge is e+2 and a beat of the next descriptor was accepted on edge e+1, and DONE without the descriptor. A read accepted on any later clk_cfg edge returns DONE with it.
+- rst_core_n asserted after edge e and before edge e+1, when the first clk_cfg edge after e is e+2: the completed descriptor is never counted in DONE, and PROGRESS reads 0. Asserted later, or when that clk_cfg edge is e+1, the descriptor is counted.
+- A read of PROGRESS while dout_ready is low returns the beats accepted before the stall, and the value holds until the next transfer.
+- Back-to-back descriptors: PROGRESS runs to limbs x 8,192 - 1 for the first, returns to 0 on its last beat, and counts the second's beats from the next edge. A pass-2 descriptor's count stays 0 while it waits for the earlier output to drain.
 
 Resets
 ------
@@ -227,10 +250,10 @@ Each domain has its own active-low reset. Assertion takes effect at once on the 
      - Effect
    * - rst_core_n
      - 4 clk_core cycles
-     - Empties the queue, the tile buffer and the pipeline, and abandons the descriptor in flight, which is not counted in DONE. cmd_ready, din_req_valid, din_ready and dout_valid are low while it is asserted. STATUS.core_reset reads 1. CTRL, ERROR and DONE keep their values. The scratchpad's read port for the unit must be reset with rst_core_n, so that no answer to an earlier request arrives after the reset.
+     - Empties the queue, the tile buffer and the pipeline, and abandons the descriptor in flight, which is not counted in DONE. cmd_ready, din_req_valid, din_ready and dout_valid are low while it is asserted. STATUS.core_reset reads 1. PROGRESS is 0 after the second clk_core edge that follows the assertion. CTRL, ERROR and DONE keep their values. The scratchpad's read port for the unit must be reset with rst_core_n, so that no answer to an earlier request arrives after the reset.
    * - rst_cfg_n
      - 4 clk_cfg cycles (8 clk_core cycles)
-     - Clears CTRL, ERROR and DONE, and ends any AXI4-Lite access; all AXI4-Lite readys and valids are low while it is asserted. The core sees the enable low within three clk_core cycles of the assertion, so no further descriptor starts until CTRL.enable is written again. The descriptor in flight completes, queued descriptors stay queued, and events from the core during the reset are not recorded. The AXI4-Lite master must be reset with rst_cfg_n.
+     - Clears CTRL, ERROR and DONE but not PROGRESS, and ends any AXI4-Lite access; all AXI4-Lite readys and valids are low while it is asserted. The core sees the enable low within three clk_core cycles of the assertion, so no further descriptor starts until CTRL.enable is written again. The descriptor in flight completes, queued descriptors stay queued, and events from the core during the reset are not recorded. The AXI4-Lite master must be reset with rst_cfg_n.
 
 Scan
 ----
