@@ -40,6 +40,7 @@ $(SYNTH_NETLIST): platform
 	cp -p $(ORFS_RESULTS)/1_2_yosys.v $@
 
 -include flow/pnr.mk
+-include flow/progress.mk
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG := signoff/erft_aut.toml
@@ -57,8 +58,17 @@ function_check: platform
 early_check: $(PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff/early -j $(CI_CORES)
 
-CI_STEPS := model_check function_check place floorplan_check floorplan_check_cases stage_check_cases \
-	scan_shift xprop design_figures checks_cases early_check
+# Release 1.2's patched RTL, bench and model get the same function checks.
+.PHONY: progress_model_check progress_function_check
+progress_model_check: $(PROGRESS_DESIGN)
+	$(PYTHON) $(PROGRESS_SRC)/model/aut_model.py
+	! $(PYTHON) $(PROGRESS_SRC)/model/aut_model.py --fault > $(BUILD)/progress_model_fault.log 2>&1
+
+progress_function_check: $(PROGRESS_DESIGN) platform
+	signoff run $(PROGRESS_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/progress_function -j $(CI_CORES)
+
+CI_STEPS := model_check function_check progress_model_check progress_function_check place floorplan_check \
+	floorplan_check_cases stage_check_cases scan_shift xprop design_figures checks_cases early_check
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -70,20 +80,35 @@ ci: $(CI_STEPS)
 # final layout with their bad-input cases. Every step runs, and the target fails if the signoff
 # verdict is FAIL or ERROR or if any own check fails. SIGNOFF OPEN, with every miss in
 # signoff/pending, passes.
+# make signoff and make views serve release 1.2, and signoff_base and views_base release 1.1.
 SIGNOFF_OUT := $(BUILD)/signoff/erft_aut
+PROGRESS_CONFIG := signoff/erft_aut_progress.toml
+PROGRESS_SIGNOFF_OUT := $(BUILD)/signoff/erft_aut-progress
 SIGNOFF_STEPS := signoff_run checks checks_cases floorplan_check_cases
 
-.PHONY: all signoff
+# $(call sign_off,CONFIG,OUT,ODB,GDS,CHECK SETTINGS)
+define sign_off
+@failed=""; \
+for step in $(SIGNOFF_STEPS); do \
+	echo "== $$step"; \
+	case $$step in \
+		signoff_run) signoff run $(1) --record --out $(2) -j $(CI_CORES) ;; \
+		*) $(MAKE) --no-print-directory $$step CHECKS_ODB=$(3) CHECKS_GDS=$(4) $(5) ;; \
+	esac || failed="$$failed $$step"; \
+done; \
+if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed; the verdict is the last line of signoff run"
+endef
+
+.PHONY: all signoff signoff_base views views_base
 all: signoff views
 
-signoff: $(FINAL_GDS)
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		case $$step in \
-			signoff_run) signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) -j $(CI_CORES) ;; \
-			*) $(MAKE) --no-print-directory $$step CHECKS_ODB=$(FINAL_ODB) CHECKS_GDS=$(FINAL_GDS) ;; \
-		esac || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed; the verdict is the last line of signoff run"
+signoff: progress_gds
+	$(call sign_off,$(PROGRESS_CONFIG),$(PROGRESS_SIGNOFF_OUT),$(PROGRESS_FINAL_ODB),$(PROGRESS_FINAL_GDS),CHECKS_DIR=$(PROGRESS_DIR)/checks CHECKS_DESIGN=$(PROGRESS_DESIGN))
+
+signoff_base: $(FINAL_GDS)
+	$(call sign_off,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(FINAL_ODB),$(FINAL_GDS),)
+
+views: progress_views
+
+views_base: block_views

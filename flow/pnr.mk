@@ -270,12 +270,15 @@ ECO_FILES = ECO_REPAIRED_DEF=$(ECO_DIR)/repaired.def ECO_SPLICED_DEF=$(ECO_DIR)/
 	ECO_ROUTE_DEF=$(ECO_DIR)/route/eco_route.def
 ECO_ROUTED_NETS := $(ECO_DIR)/routed_nets.txt
 
+# Nets that a functional ECO changed ahead of this stage are routed with the repair's own.
+ECO_EXTRA_NETS ?=
+
 .PHONY: eco
 eco: $(ECO_DEF)
 
 $(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/eco_route.tcl \
 		flow/scripts/eco_splice.py flow/scripts/eco_check.tcl flow/scripts/gcell_grid.tcl flow/scripts/eco_fill.tcl flow/scripts/clock_slew.tcl $(PNR_UTIL) $(ROUTED_TIMING) $(wildcard constraints/*.sdc) \
-		$(PLATFORM_STAMP) FORCE
+		$(ECO_EXTRA_NETS) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
 
 $(ECO_DEF): $(STAMP_DIR)/eco
@@ -284,8 +287,9 @@ $(ECO_DEF): $(STAMP_DIR)/eco
 		$(OPENROAD_RUN),^(before|slew|setup|hold|clock),before)
 	$(call run_stage,eco,$(ECO_FILES) EXTRACT_SPEF=$(@D)/before.spef ECO_ROUTE_NETS=$(@D)/changed_nets.txt \
 		$(OPENROAD_LONG_RUN),^ECO)
-	@if [ -s $(@D)/changed_nets.txt ]; then \
-		cp $(@D)/changed_nets.txt $(@D)/route_nets_1.txt; attempt=1; \
+	LC_ALL=C sort -u $(@D)/changed_nets.txt $(ECO_EXTRA_NETS) > $(@D)/route_nets_1.txt
+	@if [ -s $(@D)/route_nets_1.txt ]; then \
+		attempt=1; \
 		while :; do \
 			list=$(@D)/route_nets_$$attempt.txt; next=$(@D)/route_nets_$$((attempt + 1)).txt; \
 			echo "eco: attempt $$attempt routes $$(wc -l < $$list) nets"; \
@@ -353,8 +357,8 @@ VIEW_MODES := func shift
 VIEW_FILES = $(VIEWS_DIR)/erft_aut.lef $(VIEWS_DIR)/erft_aut.spef $(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%.lib) \
 	$(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%_min.lib) $(VIEW_MODES:%=$(VIEWS_DIR)/erft_aut_%.sdc)
 
-.PHONY: views
-views: $(VIEW_FILES)
+.PHONY: block_views
+block_views: $(VIEW_FILES)
 	rm -rf $(VIEWS_DIR)/model_sdc $(VIEWS_DIR)/erft_aut_common.sdc
 	$(MAKE) --no-print-directory views_check
 	$(MAKE) --no-print-directory views_check_cases

@@ -7,7 +7,8 @@ ifndef PNR_VT
 endif
 CHECKS_ODB ?= $(PLACE_ODB)
 CHECKS_GDS ?= $(WORK_HOME)/final/final.gds
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_DESIGN ?= design.json
 CHECKS_STAGE = $(CHECKS_DIR)/$(basename $(notdir $(CHECKS_ODB)))
 CHECKS_TIMEOUT := timeout 3600
 CHECKS_LIBS := $(foreach vt,$(PNR_VT),$(foreach family,AO INVBUF OA SEQ SIMPLE, \
@@ -45,7 +46,7 @@ scan_timing:
 
 # FOUR-STATE RESET
 xprop:
-	$(CHECKS_TIMEOUT) $(PYTHON) signoff/scripts/xprop.py --design design.json --macro $(SRAM_MODEL) \
+	$(CHECKS_TIMEOUT) $(PYTHON) signoff/scripts/xprop.py --design $(CHECKS_DESIGN) --macro $(SRAM_MODEL) \
 		$(CHECKS_LIBS:%=--lib %) --out $(CHECKS_DIR)/xprop
 
 # GDS LAYERS

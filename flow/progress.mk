@@ -1,0 +1,89 @@
+# RELEASE 1.2: THE PROGRESS ECO
+# Release 1.2 puts the PROGRESS register into release 1.1's final database by a scripted ECO,
+# while rtl/, tb/ and the flow keep building release 1.1. The RTL and bench changes are patches in
+# eco/progress, applied to a copy of rtl/, tb/ and model/ that the ECO's sign-off configuration
+# reads. The change alone is synthesized from eco/progress/aut_progress_patch.sv and spliced into
+# the start database by eco/progress/patch.tcl. Release 1.1's ECO stage, final stage and GDS then
+# run on the patched database in a work folder of their own, where they route the patch's nets
+# with the repair's.
+PROGRESS_DIR := $(BUILD)/progress
+PROGRESS_SRC := $(PROGRESS_DIR)/src
+PROGRESS_DESIGN := $(PROGRESS_DIR)/design.json
+PROGRESS_PATCHES := eco/progress/rtl.patch eco/progress/bench.patch
+PROGRESS_WORK := $(PROGRESS_DIR)/erft_aut
+PROGRESS_SYNTH := $(PROGRESS_DIR)/synth/1_2_yosys.v
+PROGRESS_PATCH_WORK := $(PROGRESS_DIR)/patch_synth
+PROGRESS_PATCH_DIR := $(PROGRESS_WORK)/patch
+PROGRESS_CELLS := $(PROGRESS_PATCH_DIR)/cells.tcl
+PROGRESS_PATCHED_ODB := $(PROGRESS_PATCH_DIR)/patched.odb
+PROGRESS_FINAL_ODB := $(PROGRESS_WORK)/final/final.odb
+PROGRESS_FINAL_GDS := $(PROGRESS_WORK)/final/final.gds
+PROGRESS_START ?= $(FINAL_ODB)
+
+# SOURCES
+# The copy's design.json names the patched files by their paths from the project's root.
+.PHONY: progress_source
+progress_source: $(PROGRESS_DESIGN)
+
+$(PROGRESS_DESIGN): design.json $(wildcard rtl/*.sv tb/*.sv model/*.py) $(PROGRESS_PATCHES)
+	rm -rf $(PROGRESS_SRC)
+	mkdir -p $(PROGRESS_SRC)
+	cp -r rtl tb model $(PROGRESS_SRC)
+	for patch in $(PROGRESS_PATCHES); do patch -p1 -s -d $(PROGRESS_SRC) < $$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+		moved = lambda path: sys.argv[1] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
+		design["files"] = [moved(path) for path in design["files"]]; \
+		design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+		design["model"] = moved(design["model"]); \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(PROGRESS_SRC:$(CURDIR)/%=%) $@
+
+# SYNTHESIS
+# The whole changed RTL, which the ECO's equivalence check reads, and the change alone.
+.PHONY: progress_synth
+progress_synth: $(PROGRESS_SYNTH) $(PROGRESS_CELLS)
+
+$(PROGRESS_SYNTH): $(PROGRESS_DESIGN) platform
+	$(ORFS) WORK_HOME=$(PROGRESS_DIR)/synth_work DESIGN_JSON=$(PROGRESS_DESIGN) synth
+	mkdir -p $(@D)
+	cp -p $(PROGRESS_DIR)/synth_work/results/asap7/erft_aut/base/1_2_yosys.v $@
+
+$(PROGRESS_CELLS): eco/progress/aut_progress_patch.sv eco/progress/patch.json flow/scripts/eco_netlist.py platform
+	$(ORFS) WORK_HOME=$(PROGRESS_PATCH_WORK) DESIGN_NAME=aut_progress_patch DESIGN_JSON=$(CURDIR)/eco/progress/patch.json synth
+	mkdir -p $(@D)
+	$(PYTHON) flow/scripts/eco_netlist.py $(PROGRESS_PATCH_WORK)/results/asap7/aut_progress_patch/base/1_2_yosys.v \
+		--top aut_progress_patch --out $@
+
+# SPLICE
+# Each new flop takes an ungated clk_core leaf, and a leaf takes at most four of them.
+PROGRESS_SETTINGS = PROGRESS_SINKS_PER_LEAF=4
+
+$(PROGRESS_WORK)/stamps/patch: $(PROGRESS_START) $(PROGRESS_CELLS) eco/progress/patch.tcl $(PNR_UTIL) FORCE
+	$(call stamp,$(PROGRESS_SETTINGS))
+
+$(PROGRESS_PATCHED_ODB): $(PROGRESS_WORK)/stamps/patch
+	mkdir -p $(@D)
+	$(PNR_ENV) $(PROGRESS_SETTINGS) PROGRESS_START_ODB=$(PROGRESS_START) PROGRESS_CELLS=$(PROGRESS_CELLS) \
+		PROGRESS_PATCH_NETS=$(@D)/patch_nets.txt PROGRESS_PATCHED_ODB=$@ \
+		$(OPENROAD_RUN) eco/progress/patch.tcl > $(@D)/patch.log 2>&1 || { tail -40 $(@D)/patch.log; rm -f $@; exit 1; }
+	grep '^progress:' $(@D)/patch.log
+
+# ECO, FINAL AND GDS
+# Release 1.1's stages, with the patched database as their routed input.
+# The router's copy of the technology is release 1.1's.
+PROGRESS_MAKE = $(MAKE) --no-print-directory WORK_HOME=$(PROGRESS_WORK) ROUTE_TECH_LEF=$(ROUTE_TECH_LEF) \
+	ROUTED_DEF=$(PROGRESS_PATCH_DIR)/patched.def ECO_EXTRA_NETS=$(PROGRESS_PATCH_DIR)/patch_nets.txt \
+	-o $(PROGRESS_PATCH_DIR)/patched.def
+
+.PHONY: progress_gds progress_views
+progress_gds: $(PROGRESS_PATCHED_ODB) $(PROGRESS_SYNTH) $(ROUTE_TECH_LEF)
+	$(PROGRESS_MAKE) gds
+	$(MAKE) --no-print-directory $(PROGRESS_WORK)/final/progress_paths.rpt
+
+# The worst paths of the change at SS and FF
+$(PROGRESS_WORK)/final/progress_paths.rpt: $(PROGRESS_FINAL_ODB) eco/progress/report.tcl
+	$(PNR_ENV) FINAL_ODB=$(PROGRESS_FINAL_ODB) $(OPENROAD_RUN) eco/progress/report.tcl > $(@D)/progress_paths.log 2>&1 \
+		|| { tail -20 $(@D)/progress_paths.log; rm -f $@; exit 1; }
+	cat $@
+
+progress_views: progress_gds
+	$(PROGRESS_MAKE) block_views
