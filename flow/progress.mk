@@ -77,7 +77,7 @@ PROGRESS_MAKE = $(MAKE) --no-print-directory WORK_HOME=$(PROGRESS_WORK) ROUTE_TE
 .PHONY: progress_gds progress_views
 progress_gds: $(PROGRESS_PATCHED_ODB) $(PROGRESS_SYNTH) $(ROUTE_TECH_LEF)
 	$(PROGRESS_MAKE) gds
-	$(MAKE) --no-print-directory $(PROGRESS_WORK)/final/progress_paths.rpt
+	$(MAKE) --no-print-directory $(PROGRESS_WORK)/final/progress_paths.rpt $(PROGRESS_WORK)/final/eco_cells.png
 
 # The worst paths of the change at SS and FF
 $(PROGRESS_WORK)/final/progress_paths.rpt: $(PROGRESS_FINAL_ODB) eco/progress/report.tcl
@@ -87,3 +87,10 @@ $(PROGRESS_WORK)/final/progress_paths.rpt: $(PROGRESS_FINAL_ODB) eco/progress/re
 
 progress_views: progress_gds
 	$(PROGRESS_MAKE) block_views
+
+# The cells that release 1.1's final layout lacks, over the cell outlines and the SRAMs
+$(PROGRESS_WORK)/final/eco_cells.png: $(PROGRESS_FINAL_ODB)
+	$(PNR_PYTHON) flow/scripts/layout_image.py $(basename $<).def $@ --new-since $(basename $(FINAL_ODB)).def --width 600 \
+		--macro fakeregfile_128x64 $(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+			$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
+			$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef))

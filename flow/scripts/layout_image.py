@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -13,6 +14,7 @@ parser.add_argument("image", help="PNG to write")
 parser.add_argument("--lef", action="append", default=[], help="LEF files, technology first")
 parser.add_argument("--macro", action="append", default=[], help="masters drawn as macros")
 parser.add_argument("--width", type=int, default=1100)
+parser.add_argument("--new-since", help="DEF of a start layout: draw only the cells that it lacks, over the cell outlines")
 args = parser.parse_args()
 
 # DEF FROM THE DATABASE
@@ -63,6 +65,33 @@ for cell in layout.each_cell():
             if index != macro_layer:
                 cell.shapes(index).clear()
 top.shapes(outline).clear()
+
+# CELLS ADDED SINCE A START LAYOUT
+# Fill comes and goes with every ECO, so it is not counted.
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
+
+
+def components(path):
+    text = open(path).read()
+    start = text.index("\nCOMPONENTS")
+    return COMPONENT.findall(text[start:text.index("\nEND COMPONENTS", start)])
+
+
+if args.new_since:
+    old = {name for name, _, _, _ in components(args.new_since)}
+    new_layer = layout.layer("NEW")
+    scale = layout.dbu * 1000
+    added = 0
+    for name, master, x, y in components(def_file):
+        if name in old or master.startswith("FILLER"):
+            continue
+        box = layout.cell(master).bbox()
+        origin = db.Point(int(int(x) / scale), int(int(y) / scale))
+        top.shapes(new_layer).insert(db.Box(origin, origin + db.Vector(box.width(), box.height())))
+        added += 1
+    if added == 0:
+        sys.exit("no cell of %s is new since %s" % (args.database, args.new_since))
+    print("%d cells new since %s" % (added, args.new_since))
 top.flatten(True)
 
 view = lay.LayoutView()
@@ -82,6 +111,8 @@ style = [
     ("M4.PIN", "#000000", 0),
     ("M5.PIN", "#000000", 0),
 ]
+if args.new_since:
+    style = [("OUTLINE", "#dde3ea", 0), ("MACRO", "#9cb4d8", 0), ("NEW", "#d62728", 0)]
 view.clear_layers()
 for name, color, stipple in style:
     for index in layout.layer_indexes():
