@@ -193,3 +193,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 29,278
      - 4,131.1
      - 016-eco-sign-off-reference.rst
+   * - 017
+     - 841ec12 (working tree)
+     - release 1.2: PROGRESS ECO on release 1.1's final database (rebuilt, same DEF as run 016), sign-off, own checks, views
+     - +24.9
+     - 0
+     - +8.1 SS, +8.0 FF
+     - 
+     - drc pass, 0 router violations in the ECO route; routing check tool row
+     - 29,437
+     - 4,150.3
+     - 017-progress-eco.rst
