@@ -69,8 +69,10 @@ $(PROGRESS_PATCHED_ODB): $(PROGRESS_WORK)/stamps/patch
 
 # ECO, FINAL AND GDS
 # Release 1.1's stages, with the patched database as their routed input.
-# The router's copy of the technology is release 1.1's.
-PROGRESS_MAKE = $(MAKE) --no-print-directory WORK_HOME=$(PROGRESS_WORK) ROUTE_TECH_LEF=$(ROUTE_TECH_LEF) \
+# The router's copy of the technology is release 1.1's. The ECO check also counts markers that
+# name a cell on a routed net (ECO_CHECK_CELLS), since the new cells sit under held wires, while
+# release 1.1's own stage keeps the rule that rebuilt its layout.
+PROGRESS_MAKE = ECO_CHECK_CELLS=1 $(MAKE) --no-print-directory WORK_HOME=$(PROGRESS_WORK) ROUTE_TECH_LEF=$(ROUTE_TECH_LEF) \
 	ROUTED_DEF=$(PROGRESS_PATCH_DIR)/patched.def ECO_EXTRA_NETS=$(PROGRESS_PATCH_DIR)/patch_nets.txt \
 	-o $(PROGRESS_PATCH_DIR)/patched.def
 

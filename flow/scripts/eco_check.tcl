@@ -55,19 +55,45 @@ proc check {report} {
   set found {}
   foreach {-> type sources x0 y0 x1 y1} [read_markers $report] {
     set names [lmap {-> name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
-    lappend found [list $type $names $x0 $y0 $x1 $y1]
+    set cells [lmap {-> name} [regexp -all -inline {inst:(\S+)} $sources] {set name}]
+    lappend found [list $type $names $x0 $y0 $x1 $y1 $cells]
   }
   return $found
 }
 
+# With ECO_CHECK_CELLS set, a marker also counts when it names a cell with a pin on a routed net.
+# A functional ECO places new cells under held wires: in run 017 six M2 wires of held nets ended
+# beside new count flops (Lef58EolKeepOut), and markers that named no routed net were passed over.
+proc on_routed_net {block cell_name listed} {
+  set inst [$block findInst $cell_name]
+  if {$inst == "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [dict exists $listed [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set check_cells [expr {[info exists ::env(ECO_CHECK_CELLS)] && $::env(ECO_CHECK_CELLS)}]
+
 set first [check $report]
 set candidates {}
 foreach marker $first {
-  foreach name [lindex $marker 1] {
-    if {[dict exists $listed $name]} {
-      lappend candidates $marker
-      break
-    }
+  set routed [llength [lmap name [lindex $marker 1] {
+    if {![dict exists $listed $name]} continue
+    set name
+  }]]
+  if {$routed == 0 && $check_cells} {
+    set routed [llength [lmap cell [lindex $marker 6] {
+      if {![on_routed_net $block $cell $listed]} continue
+      set cell
+    }]]
+  }
+  if {$routed > 0} {
+    lappend candidates $marker
   }
 }
 
