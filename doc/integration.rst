@@ -66,6 +66,8 @@ scan_en and scan_mode must be held at 0 in functional operation. The eight chain
 Views
 -----
 
+Release 1.2 is handed over from build/progress/erft_aut, which holds the same files as the table below, written by ``make views``. Its ports, pins and outline are release 1.1's, which signoff's frozen check holds, so a cluster floorplan for release 1.1 takes it unchanged. Release 1.1's views stay in build/erft_aut (``make views_base``).
+
 .. list-table::
    :header-rows: 1
 

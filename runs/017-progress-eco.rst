@@ -1,7 +1,7 @@
 017 PROGRESS put into release 1.1's layout by ECO
 =================================================
 
-Release 1.2 adds the PROGRESS register (ERFT-AUT interface, Completion and progress) after RTL freeze, as a placement ECO on release 1.1's final database (doc/plan.rst, Release 1.2). The block has no spare cells, so this is not a metal-only change: the new cells take free sites, and no start cell moves. This run built it in the main build folder, from the working tree that became commit 841ec12, at 6 threads and the router at 8. Run 018 repeats it with ``make`` in a fresh clone.
+Release 1.2 adds the PROGRESS register (ERFT-AUT interface, Completion and progress) after RTL freeze, as a placement ECO on release 1.1's final database (doc/plan.rst, Release 1.2). The block has no spare cells, so this is not a metal-only change: the new cells take free sites, and no start cell moves. This run built it in the main build folder, in five trials, from the working trees that became commits 841ec12 and fc1e2a7, at 6 threads and the router at 8. Run 018 repeats the last trial with ``make`` in a fresh clone at fc1e2a7, and release 1.2's figures are run 018's.
 
 Start database
 --------------
@@ -42,10 +42,19 @@ The third trial bound the patch's inputs to the port nets themselves. Sign-off t
    FAIL  electrical   12 of 13 items passed, 89 s
            fail port_buffers: 9 ports meet logic with no buffer or pad between: axil_araddr[2], axil_araddr[5], axil_araddr[6], axil_araddr[7], axil_arvalid and 4 more
 
-Release 1.1 reaches each input port through an input buffer, and through hold buffers ahead of it on some AXI4-Lite inputs. An input now binds to the net after its buffers, and an output to the net ahead of its output buffer. That layout gave setup +17.8 ps at SS in sign-off, on dout_ready to progress_count[10], 163 cells added and the same hold as below.
+Release 1.1 reaches each input port through an input buffer, and through hold buffers ahead of it on some AXI4-Lite inputs. An input now binds to the net after its buffers, and an output to the net ahead of its output buffer. That layout gave setup +17.8 ps at SS in sign-off, on dout_ready to progress_count[10], 163 cells added and the same hold as the fourth.
 
-ECO stage
----------
+The fourth trial (commit 841ec12) passed sign-off (below), but flow/checks/route_drc.tcl, the stand-in for the routing check, failed on its final layout:
+
+.. code-block:: text
+
+   route_drc: Lef58EolKeepOut 18
+   route_drc: FAIL: 18 markers in final.def, 741 s, report .../route_drc.rpt
+
+Each of six held nets had an M2 wire end beside a new count flop (net2275 at u_out_stage.progress_count[11], at x 61.115 um), three markers each. The ECO check after the splice counts only markers that name a routed net, and these named a held net and a new cell, so it passed them over. With ECO_CHECK_CELLS set, which release 1.2's ECO sets, a marker that names a cell on a routed net counts too. On the fourth trial's last splice the check then failed as it must, with 18 markers in both checks and the six held nets listed for the next attempt. Release 1.1's own stage keeps its rule, so that it rebuilds the same layout. signoff's drc (KLayout deck, default windows) had passed that layout, so the deck does not hold this rule.
+
+ECO stage of the fourth trial
+-----------------------------
 
 Before the repair the flow's extraction read hold -22.9 ps at SS and -32.3 ps at FF on 17 and 18 D pins of the 16 cut read-data registers and the two response registers, whose new paths from the AXI4-Lite inputs and the count were short. The repair added 31 hold buffers and changed 62 nets, and with the splice's 182 nets 225 were routed.
 
@@ -80,8 +89,35 @@ Before the repair the flow's extraction read hold -22.9 ps at SS and -32.3 ps at
 
 The held-wire check passed: 30,370 nets kept their routed wires, 230 were routed again and 199 of them changed. No clock pin read over 57 ps. runs/excerpts/017_eco.txt has the stage's lines.
 
-Sign-off
---------
+Fifth trial
+-----------
+
+The fifth trial (commit fc1e2a7) ran the ECO stage again with the new check, from the same splice and repair (31 hold buffers). Its first splice had 25 markers in both checks on routed nets or new cells, and nine held nets were added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Router violations left
+     - Checker's markers counted, in both checks
+   * - 1
+     - 225
+     - 0
+     - 25 (9 held nets named)
+   * - 2
+     - 234
+     - 0
+     - 1
+   * - 3
+     - 235
+     - 0
+     - 0
+
+The held-wire check passed with 235 nets routed again, and the flow's extraction read setup +21.5 ps at SS and hold +8.1 and +8.0 ps at SS and FF. route_drc gave 0 markers on its final layout (822 s). The fifth trial's sign-off is run 018's.
+
+Sign-off of the fourth trial
+----------------------------
 
 ``make signoff`` gave SIGNOFF OPEN with 28 checks passed and the routing tool row open (DRT-0233, as for release 1.1; its pending row now covers both configurations). frozen passed on ports, pins, pin order, outline and placement with no exception:
 
@@ -143,7 +179,7 @@ equiv proved 5,134 registers' next states and 589 outputs of the final netlist e
      - pass
      - pass (default windows)
 
-The worst paths of the change, from eco/progress/report.tcl on the flow's own extraction:
+The worst paths of the change in the fourth trial, from eco/progress/report.tcl on the flow's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -211,5 +247,5 @@ Release 1.1's bench, which rtl/ and tb/ keep, does not have this test, so mutant
 Not run
 -------
 
-- signoff's drc ran its default windows only. The seeds of run 013 were not drawn on this layout.
-- The own checks and the views of this run are reported in run 018, which repeats it from a fresh clone.
+- signoff's drc ran its default windows only. The seeds of run 013 were not drawn on these layouts.
+- The fourth trial's own checks passed apart from route_drc: scan shift through 5,122 flops in 8 chains, scan-input timing in both modes, the four-state reset, the GDS layers, the SLVT share (4.5%), the floorplan check, and every bad-input case. Its views were stopped when the fifth trial began. The fifth trial ran only route_drc of the own checks. Run 018 ran them all.

@@ -194,13 +194,13 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 4,131.1
      - 016-eco-sign-off-reference.rst
    * - 017
-     - 841ec12 (working tree)
-     - release 1.2: PROGRESS ECO on release 1.1's final database (rebuilt, same DEF as run 016), sign-off, own checks, views
+     - 841ec12, fc1e2a7 (working trees)
+     - release 1.2 in five trials: PROGRESS ECO on release 1.1's final database (rebuilt, same DEF as run 016); sign-off and own checks of the fourth
      - +24.9
      - 0
      - +8.1 SS, +8.0 FF
      - 
-     - drc pass, 0 router violations in the ECO route; routing check tool row
+     - fourth trial: drc pass, routing check tool row, route_drc 18 markers; fifth: route_drc 0
      - 29,437
      - 4,150.3
      - 017-progress-eco.rst
