@@ -204,3 +204,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 29,437
      - 4,150.3
      - 017-progress-eco.rst
+   * - 018
+     - fc1e2a7 (tag v1.2)
+     - release 1.2: make in a fresh clone, release 1.1 rebuilt (same final DEF), the PROGRESS ECO, sign-off, own checks and views
+     - +20.5
+     - 0
+     - +8.1 SS, +8.0 FF
+     - 0 (release 1.1's route)
+     - drc pass, 0 router markers; routing check tool row
+     - 29,437
+     - 4,150.3
+     - 018-release-1.2-make.rst

@@ -13,3 +13,17 @@ erft_aut,setup_slack_ns,0.032494
 erft_aut,synth_cells,25323
 erft_aut,timed_endpoints,23041
 erft_aut,wire_length_um,213423
+erft_aut-progress,bench_limb_cycles,16416
+erft_aut-progress,cell_area_um2,4150.27
+erft_aut-progress,core_area_um2,11556.8
+erft_aut-progress,die_area_um2,12508.1
+erft_aut-progress,excepted_endpoints,2142
+erft_aut-progress,exceptions,7
+erft_aut-progress,hold_slack_ns,0.008046
+erft_aut-progress,max_delays_ns,12.829
+erft_aut-progress,period_ns,0.943
+erft_aut-progress,power_mw,37.7673
+erft_aut-progress,setup_slack_ns,0.020527
+erft_aut-progress,synth_cells,25440
+erft_aut-progress,timed_endpoints,23105
+erft_aut-progress,wire_length_um,214778

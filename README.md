@@ -1,48 +1,87 @@
 # ERFT-AUT
 
-ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permutes an RNS limb of 65,536 residues of 64 bits, moving slot i to slot g*i + (g-1)/2 mod N for an odd g, in two passes of 8,192 beats of 512 bits. Each pass is a lane permutation (a five-level Benes network), an 8x8 tile transpose through eight 128x64 SRAMs with skewed addressing, and a second lane permutation. The block is implemented flat as `erft_aut` on ASAP7 with M8 and M9 removed, at 943 ps (1.06 GHz).
+ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permutes an RNS limb of 65,536 residues of 64 bits, moving slot i to slot g*i + (g-1)/2 mod N for an odd g, in two passes of 8,192 beats of 512 bits. Each pass is a lane permutation (a five-level Benes network), an 8x8 tile transpose through eight 128x64 SRAMs with skewed addressing, and a second lane permutation. The block is implemented flat as `erft_aut` on ASAP7 with M8 and M9 removed, at 943 ps (1.06 GHz). Release 1.2 adds the PROGRESS register, put into release 1.1's routed layout by a placement ECO.
 
 <img src="runs/excerpts/final_small.png" width="300" alt="Routed erft_aut: two rows of four SRAMs at the centre, entry logic west, exit logic east">
 
-The picture is the final layout of run 016 (commit fb7ef74): the SRAM field at the centre, the entry logic on the west side and the exit logic on the east.
+The picture is release 1.2's final layout from run 018, drawn by flow/scripts/layout_image.py: the SRAM field at the centre, the entry logic on the west side and the exit logic on the east. runs/excerpts/018_eco_cells.png, drawn by the same script with --new-since, shows the cells that the ECO added: the count in the channel between banks 2 and 3 of the north row, the read and write decode under the AXI4-Lite pins on the north edge, and hold buffers.
 
 ## Targets and results
 
-The figures come from run 016: `make signoff` and `make views` at commit fb7ef74, in the clone of run 015, which was made clean at commit f1189ea and pulled to fb7ef74 after the route stage; the stages up to the route were taken from run 015 unchanged, since their inputs had not changed. The views were written again at commit 2276ae8, whose Liberty session reads the SDC before the parasitics as release 1.0's did, since the views check failed at SS with the other order (runs/016). Its flow and layout are those of release 1.1. The sign-off ended with SIGNOFF OPEN: 27 checks passed, and the routing check stands open as a tool row in signoff/pending (see Release 1.1). The block is not signed off: only SIGNOFF PASS is.
+The figures are release 1.2's, from run 018: `make` in a fresh clone at commit fc1e2a7, the release commit (tag v1.2). Run 017 holds the trials that led to it. The sign-off ended with SIGNOFF OPEN: 28 checks passed, and the routing check stands open as a tool row in signoff/pending (see Release 1.1). The block is not signed off: only SIGNOFF PASS is. Release 1.1's figures are in runs/016.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS | 943 ps, 28 ps uncertainty, 5% derate | +32.5 ps (signoff); +32.2 ps in the flow's own extraction | 016 |
-| Hold at SS, TT and FF | 8 ps uncertainty | +7.9 ps SS, +12.1 ps TT, +7.6 ps FF, in func and shift (signoff); +7.9, +12.7 and +7.2 ps in the flow's own extraction, where the ECO aims at 8 | 016 |
-| Slew, capacitance | Liberty's limits | 0 pins over at any corner or mode | 016 |
-| Clock-pin slew | at most 60 ps | 48.0 ps at TT | 016 |
-| SRAM clock lead (hold by skew) | at least 50 ps at FF | 63.6 ps FF, 97.0 ps SS at the clock-tree stage (estimate, typical-only SRAM view) | 015 (the clock tree of 016) |
-| Port registers near the mean arrival | within 47.2 ps (signoff) | 29.9 ps at SS | 016 |
+| clk_core setup at SS | 943 ps, 28 ps uncertainty, 5% derate | +20.5 ps (signoff), on dout_ready to the PROGRESS count; +21.5 ps in the flow's own extraction | 018 |
+| Hold at SS, TT and FF | 8 ps uncertainty | +8.1 ps SS, +12.7 ps TT, +8.0 ps FF, in func and shift (signoff); +8.1 and +8.0 ps at SS and FF in the flow's own extraction, where the ECO aims at 8 | 018 |
+| Slew, capacitance | Liberty's limits | 0 pins over at any corner or mode | 018 |
+| Clock-pin slew | at most 60 ps | 48.0 ps at TT | 018 |
+| SRAM clock lead (hold by skew) | at least 50 ps at FF | 63.6 ps FF, 97.0 ps SS at the clock-tree stage (estimate, typical-only SRAM view) | 015 (the clock tree of 016 and 018) |
+| Port registers near the mean arrival | within 47.2 ps (signoff) | 29.8 ps at SS | 018 |
 | Global-route overflow | none | 0 on M2 to M7 | 016 |
-| Router violations | none | 0 after the route stage, and after the ECO stage, which routed 834 of 30,441 nets again; 0 markers from the router's checker on the final layout | 016 |
+| Router violations | none | 0 after release 1.1's route and ECO stages, and after the PROGRESS ECO, which routed 235 of 30,600 nets again; 0 markers from the router's checker on the final layout (route_drc, 886 s) | 018 |
 | First-beat latency | at most 17 cycles | 15 cycles | bench, every run |
 | One limb, both passes | at most 16,418 cycles | 16,416 cycles | bench test=workload |
-| Power | with 2 mW for each SRAM | 37.72 mW at TT on the workload, 16.1 mW of it in the SRAMs | 016 |
-| Static IR drop | at most 2.5% per rail | 1.32% VDD (9.2 mV), 1.95% VSS (13.7 mV) | 016 |
-| Utilization | 48% at floorplan | 48.05% at floorplan, 55.9% on the final layout | 016 |
-| Outline | 1.2 aspect; die area fixed at RTL freeze | core 98.172 x 117.720 um (aspect 1.1991), die 12,508.1 um2 | 016 |
-| SLVT share | at most 32% of cells | 4.4% (1,300 of 29,278 cells) | 016 |
-| Layers | M1 to M7 | no shape on V7, M8, V8 or M9 in the GDS | 016 |
-| DRC | no class of error beyond a stock block's | pass on the default 36 windows, and on 141 of the 143 windows over 24 draws | 016 |
-| LVS | as the kit allows | pass (metal traced to the cells' pins; the kit has no LVS deck) | 016 |
-| Coverage | 90% of lines and branches | 100% (309 lines) and 100% (155 branches) | 016 |
-| Mutants | 85% of all, 70% of control | 30 of 30 and 20 of 20 (default draw); 29 to 30 of 30 on seeds 1 to 3 | 016, 010 |
-| Cells | at most 51,000 (locked limit) | 25,323 synthesized, 23,614 logic cells; 29,278 placed at the end | 016 |
-| Scan | every flop in a chain, every scan input timed | 5,106 flops in 8 chains, shifted in simulation; 0 of 5,106 scan inputs without a hold check in func or shift | 016 |
-| Hand-off views | read back within a stated tolerance | SDC equal to the constraints; Liberty within 2.0 ps of the flat block (0.2 to 1.5 ps more slack at every corner) | 016 |
+| Power | with 2 mW for each SRAM | 37.77 mW at TT on the workload, 16.1 mW of it in the SRAMs | 018 |
+| Static IR drop | at most 2.5% per rail | 1.32% VDD (9.2 mV), 1.95% VSS (13.7 mV) | 018 |
+| Utilization | 48% at floorplan | 48.05% at floorplan, 56.0% on the final layout | 016, 018 |
+| Outline | 1.2 aspect; die area fixed at RTL freeze | core 98.172 x 117.720 um (aspect 1.1991), die 12,508.1 um2, unchanged by the ECO | 018 |
+| SLVT share | at most 32% of cells | 4.5% (1,338 of 29,437 cells) | 018 |
+| Layers | M1 to M7 | no shape on V7, M8, V8 or M9 in the GDS | 018 |
+| DRC | no class of error beyond a stock block's | pass on the default draw of windows | 018 |
+| LVS | as the kit allows | pass (metal traced to the cells' pins; the kit has no LVS deck) | 018 |
+| Coverage | 90% of lines and branches | 100% (315 lines) and 100% (159 branches) | 018 |
+| Mutants | 85% of all, 70% of control | 30 of 30 and 20 of 20 (default draw and seeds 1 and 3); 29 of 30 and 20 of 20 on seed 2 | 018 (default draw), 017 (seeds) |
+| Cells | at most 51,000 (locked limit) | 25,440 synthesized, 23,734 logic cells; 29,437 placed at the end | 018 |
+| Scan | every flop in a chain, every scan input timed | 5,122 flops in 8 chains, shifted in simulation; 0 of 5,122 scan inputs without a hold check in func or shift | 018 |
+| Hand-off views | read back within a stated tolerance | SDC equal to the constraints; Liberty within 2.0 ps of the flat block (-0.2 to +1.5 ps against it over the 48 port checks) | 018 |
+
+## Releases
+
+A tag is not kept in every clone, so each release is named by its commit too.
+
+| Release | Tag | Commit | Run | Content |
+|---|---|---|---|---|
+| 1.0 | v1.0 | 8a9d6c2 | 012 | first signed-off layout (SIGNOFF OPEN, routing tool row); the ECO stage routed every signal wire again |
+| 1.1 | v1.1 | 1d9e3da | 016 | the ECO stage routes only the nets that its repair changed |
+| 1.2 | v1.2 | fc1e2a7 | 018 (017 for the trials) | the PROGRESS register, put into release 1.1's layout by a placement ECO |
+
+## Release 1.2
+
+Release 1.2 adds PROGRESS at 0x10, which counts the output beats of the oldest descriptor not yet completed, so that the cluster's driver can tell a slow job from a stalled one (doc/interface.rst, Completion and progress, and review rows P0 to P5 in doc/design_review.rst). The change came after RTL freeze, and it went into release 1.1's routed database by a placement ECO, since the block has no spare cells (doc/plan.rst, Release 1.2).
+
+- rtl/, tb/, model/ and the flow still build release 1.1. `make` first rebuilds its final database, whose DEF has SHA-256 0ad78c539a2233d0888f0a4881286a16df152ddf035e6e0c0af639eede5c31eb in run 018 (a fresh clone), the same as run 016's.
+- The RTL and bench change are eco/progress/rtl.patch and eco/progress/bench.patch, applied to a copy under build/progress/src. The ECO's sign-off configuration, signoff/erft_aut_progress.toml, reads that copy and has a [frozen] table against release 1.1's final database.
+- The change alone, eco/progress/aut_progress_patch.sv, synthesized to 128 cells. eco/progress/patch.tcl splices it in by register and port names, places it in free sites with every start cell locked, puts its 16 flops on ungated clk_core leaves and into the nearest clk_core chain, and release 1.1's ECO stage repairs hold and routes the changed nets over the others' wires.
+
+| Frozen figure (signoff) | Value |
+|---|---|
+| cells_added | 159 (128 of the change, 31 hold buffers) |
+| cells_removed | 0 |
+| cells_resized | 0 |
+| cells_moved | 0 |
+| nets_rerouted | 235 of 30,600 |
+
+The frozen check passed on ports, pins, pin order, outline and placement with no exception. equiv proved the final netlist equal to the synthesis of the whole changed RTL, and rtl proved it equal to the changed RTL. The change's worst paths are +24.5 ps setup at SS (dout_ready to the count) and +12.5 ps hold at FF (the count's scan path) in the flow's extraction (runs/018).
+
+Closed: every sign-off check of release 1.2 apart from the routing tool row, the frozen check, equivalence with the changed synthesis and RTL, every own check on the final layout with its bad-input case, the views read back, and hold at FF +8.0 ps against the 8 ps aimed at.
+
+Open:
+
+- Routing, as in release 1.1 (below). The stand-in, flow/checks/route_drc.tcl, gave 0 markers on release 1.2's final layout. On run 017's fourth trial it found 18 that the ECO's check of each splice had passed over, where held M2 wires ended beside new cells. The ECO's check now counts markers that name a new cell, for release 1.2 alone, since release 1.1's stage keeps the rule that rebuilt its layout.
+- Mutant 28 of seed 2 survives. It moves DONE's bits 31:16 to the ERROR word, which shows only once DONE passes 65,535, about 5.4e8 cycles of traffic, far beyond the bench's 40 s (runs/017).
+- Release 1.1's survivor, mutant 22 of seed 2, moves DONE's bits 31:7 and shows from 128 completions. Release 1.2's bench reaches 139 and fails on that change in its bits 15:7 (runs/017), but release 1.1's bench in tb/ does not, so the mutant still survives there.
+- The bench allows any bits of PROGRESS, and zeros, on a read accepted on the edge after which rst_core_n was asserted, where the interface gives the count itself. That check is looser than the specification.
+- DRC over the whole die was drawn on the default windows only for release 1.2's layout. Run 013's seeds were not drawn again.
+- Setup at SS fell from +32.5 ps to +20.5 ps in sign-off, on the new path from dout_ready to the count, whose cells lie about 60 um from the port.
 
 ## Release 1.1
 
-Release 1.1 is the block as run 016 built it: the RTL, testbench, reference model, constraints and flow of this repository, the routed layout in build/erft_aut/final (final.gds, final.odb, final.def, final.spef), and the hand-off views in build/erft_aut/views (abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF with an early view each, SPEF, and plain SDC for func and shift). doc/integration.rst says what the chip and the cluster must provide around it. The tag v1.1 marks the release commit, which differs from run 016's commit fb7ef74 in the views' Liberty session (commit 2276ae8, with which run 016 wrote its views), in one gcell-grid procedure shared by the ECO check and the router's DRC check (commit d8ecef7, which gave the same markers on run 015's first splice and 0 on run 016's final layout), and in documents and run records. A `make` at the tag runs the ECO stage again, since its check's script changed. Release 1.0 (tag v1.0, run 012) routed every signal wire again in its ECO stage. In 1.1 the ECO stage keeps the routed wires: a scratch session routes only the nets that the repair changed, and the clock nets with a pin over 57 ps, while it holds every other net's wires, and the router's checker reads each result (runs/014 to 016). The sessions after the route read the SDC after the routed parasitics, so that the port budgets' reference register is picked on the routed wires, as in sign-off (run 015).
+Release 1.1 is the block as run 016 built it: the RTL, testbench, reference model, constraints and flow of this repository, the routed layout in build/erft_aut/final (final.gds, final.odb, final.def, final.spef), and the hand-off views in build/erft_aut/views (abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF with an early view each, SPEF, and plain SDC for func and shift). doc/integration.rst says what the chip and the cluster must provide around it. The tag v1.1 marks the release commit, 1d9e3da, which differs from run 016's commit fb7ef74 in the views' Liberty session (commit 2276ae8, with which run 016 wrote its views), in one gcell-grid procedure shared by the ECO check and the router's DRC check (commit d8ecef7, which gave the same markers on run 015's first splice and 0 on run 016's final layout), and in documents and run records. A `make` at the tag runs the ECO stage again, since its check's script changed. Release 1.0 (tag v1.0, commit 8a9d6c2, run 012) routed every signal wire again in its ECO stage. In 1.1 the ECO stage keeps the routed wires: a scratch session routes only the nets that the repair changed, and the clock nets with a pin over 57 ps, while it holds every other net's wires, and the router's checker reads each result (runs/014 to 016). The sessions after the route read the SDC after the routed parasitics, so that the port budgets' reference register is picked on the routed wires, as in sign-off (run 015).
 
 Closed: every sign-off check apart from the routing tool row, every own check on the final layout with its bad-input case, the views read back, the outline fixed at RTL freeze, timing of every scan input in shift, and the incremental ECO (834 of 30,441 nets routed again, 0 router violations, hold at FF +7.2 ps in the flow's extraction and +7.6 ps in sign-off against the 8 ps aimed at).
 
-Open:
+Open, in release 1.2 too:
 
 - Routing (signoff/pending, tool row). signoff's routing check stops with DRT-0233 (V9 does not have any vias) on the seven-metal technology LEF; signoff 1.6d, tried again in runs 015 and 016, stops the same way. The specification's setup removes M8, M9, V7 and V8 and changes nothing else, so V9 and Pad stay above M7 with no via left to M7. The same LEF crashes the detailed router in track assignment, so the route and ECO stages route on a run-time copy without V9 and Pad. The stand-in is flow/checks/route_drc.tcl, the router's own checker on the final layout read into that copy: 0 markers in run 016. It checks the die as one tile on one thread, about 13 minutes, since its default tiling reports false markers along the tile edges (145 on run 008's layout with the 570 nm grid, a different 127 with a 600 nm grid, 0 as one tile). The other parts of the routing check (opens, shorts, wires inside the die) passed.
 - DRC over the whole die. The default draw and run 013's 23 seeds of signoff's drc, all passing, covered 141 of the die's 143 windows of run 016's layout. Windows (5,4), x 46.6 to 55.9 um and y 37.6 to 47.0 um, and (7,11), x 65.2 to 74.5 um and y 103.3 to 112.6 um, were drawn by none of them, so the deck has not run on them.
@@ -50,11 +89,11 @@ Open:
 - The route stage lays leaf clock nets on the signal layers (M2 and up), though the clock layers are set to M4 to M7: 607 of 746 clock nets had global-route guides mostly on M1 to M3 in run 014's trial. One leaf net, on M2 and M3 alone, read 72.3 ps at SS at its pins after the route stage in runs 015 and 016, and the ECO stage routes such nets again. The cause in the global router was not found.
 - The ECO stage's branch for a pin left without access (DRT-1231) has never run and has no bad-input case.
 - One mutant of seed 2 survives, bit 0 of the DONE register's address constant (run 010). Every read of every run returns the model's word with it on, and signoff's proof ran out of time without a verdict.
-- The Liberty views read 0.2 to 1.5 ps more slack than the flat block at the ports, within the 2.0 ps tolerance, and the reset bounds and scan ports are not judged in them. Their session reads the SDC before the parasitics: with the SPEF read first, the clock-to-output arcs at the two lightest loads took the value at the SDC's own 4 fF load, and the check failed at SS on output hold by 0.7 to 1.1 ps over its tolerance (run 016). Why the order changes those arcs was not found.
+- The Liberty views read 0.2 to 1.5 ps more slack than the flat block at the ports in run 016, and from 0.2 ps less to 1.5 ps more in run 018, within the 2.0 ps tolerance, and the reset bounds and scan ports are not judged in them. Their session reads the SDC before the parasitics: with the SPEF read first, the clock-to-output arcs at the two lightest loads took the value at the SDC's own 4 fF load, and the check failed at SS on output hold by 0.7 to 1.1 ps over its tolerance (run 016). Why the order changes those arcs was not found.
 
 ## Outline and RTL freeze
 
-RTL freeze is declared at commit 01fbe18, the last change to rtl/ and tools/. No later run called for an RTL change. A later RTL change needs a reason from a report, a review row or a failing test, and CI runs coverage on every change.
+RTL freeze is declared at commit 01fbe18, the last change to rtl/ and tools/. rtl/ has not changed since. A later RTL change needs a reason from a report, a review row or a failing test, and CI runs coverage on every change. Release 1.2 changes the RTL after freeze for one reason: the cluster's driver polls each unit to tell a slow job from a stalled one, and DONE moves only once in 8,192 beats or more (review row P0). The change is eco/progress/rtl.patch, from commit e8c58d2, applied to a copy, so that rtl/ keeps building release 1.1's database.
 
 The outline was sized for 48% starting utilization (cells, taps and the eight SRAMs over the core) at an aspect of 1.2 (doc/plan.rst, Size), and is now fixed as numbers in flow/pnr.mk, which the floorplan check holds:
 
@@ -70,24 +109,27 @@ The core's height is 1.1991 times its width. The utilization measured on it is 4
 | Target | What it does |
 |---|---|
 | `make` | `signoff` and `views` |
-| `make signoff` | the block to GDS, `signoff run --record` with every check, and the own checks on the final layout with their bad-input cases; fails on SIGNOFF FAIL or ERROR or on any own check |
-| `make views` | abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF (each corner in its own session, with an early view), the SPEF and plain SDC of both modes, in build/erft_aut/views; then reads every view back and runs the bad-view cases |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `gds` | one stage and those before it; a stage runs again only when the checksums of its inputs or its settings change |
+| `make signoff` | release 1.1's block to GDS, the PROGRESS ECO on its final database, `signoff run signoff/erft_aut_progress.toml --record` with every check, and the own checks on release 1.2's final layout with their bad-input cases; fails on SIGNOFF FAIL or ERROR or on any own check |
+| `make views` | release 1.2's abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF (each corner in its own session, with an early view), the SPEF and plain SDC of both modes, in build/progress/erft_aut/views; then reads every view back and runs the bad-view cases |
+| `make signoff_base`, `views_base` | the same for release 1.1, with signoff/erft_aut.toml and build/erft_aut |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `gds` | one stage of release 1.1 and those before it; a stage runs again only when the checksums of its inputs or its settings change |
+| `make progress_source`, `progress_synth`, `progress_gds` | release 1.2's patched copy, its syntheses (the whole changed RTL and the change alone), and the ECO through the GDS in build/progress |
 | `make checks` | scan shift through every chain, scan-input timing in func and shift, four-state reset, GDS layers, SLVT share, the floorplan check and the router's DRC check, on `CHECKS_ODB` (the placed design by default) |
 | `make ci` | the test command below |
 
-From a clean checkout, `make` takes about 95 minutes on this machine, from the steps of runs 015 and 016: 26 to the routed DEF, 26 for the ECO stage with four route attempts, 4 for the final stage and the GDS, 10 for the whole signoff run, 16 for the own checks and 14 for the views. Run 012's `make`, whose ECO stage routed every wire again, took 74. `build/` may be a link to a cache folder; a stage whose inputs are unchanged is not run again.
+From a clean checkout, `make` took 129 minutes in run 018: 28 to release 1.1's routed DEF, 27 for its ECO and final stages with the PROGRESS syntheses and splice, 21 for the PROGRESS ECO stage with three route attempts, its final stage and the GDS, 16 for the whole signoff run, 23 for the own checks and their cases, and 14 for the views. Release 1.1's `make` took about 95 minutes (runs 015 and 016): 26 to the routed DEF, 26 for the ECO stage with four route attempts, 4 for the final stage and the GDS, 10 for the whole signoff run, 16 for the own checks and 14 for the views. `build/` may be a link to a cache folder; a stage whose inputs are unchanged is not run again.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file; rtl/models/ holds the SRAM macro's behavioural model |
-| tb/ | self-checking top-level testbench and scratchpad model |
+| rtl/ | SystemVerilog of release 1.1, one module per file; rtl/models/ holds the SRAM macro's behavioural model |
+| tb/ | self-checking top-level testbench and scratchpad model of release 1.1 |
 | model/ | reference model of both passes, self-checked against the direct map |
+| eco/progress/ | release 1.2: the RTL and bench patches, the change alone as a patch module, and the splice script |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | platform setup, ORFS synthesis settings, own Tcl stages (floorplan to ECO, final, views) and the project's own checks |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| flow/ | platform setup, ORFS synthesis settings, own Tcl stages (floorplan to ECO, final, views), release 1.2's ECO rules and the project's own checks |
+| signoff/ | sign-off configurations of both releases, locked limits, pending items |
 | doc/ | plan, interface, integration notes, design review |
 | runs/ | run table, run records, report excerpts and pictures |
 | tools/ | generator of the Benes route table, and the map of the windows that signoff's drc drew |
@@ -95,7 +137,7 @@ From a clean checkout, `make` takes about 95 minutes on this machine, from the s
 
 ## Tools
 
-The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
+The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and `patch`. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
 
 ## Test command
 
@@ -103,4 +145,4 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 make ci
 ```
 
-This runs the reference model's self-check, `signoff run signoff/erft_aut.toml --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan check, the stage guards' bad-input cases, the project's own checks (scan shift, four-state reset, SLVT share and figures) and the bad-input cases of every own check, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it. It took 7.5 minutes on this machine at commit c7a5265. The clock-path slew script that the specification asks for when the SDC sets a clock-path transition is not written, since neither SDC sets one.
+This runs the reference model's self-check and `signoff run --only lock,design,bench,coverage,mutants` for release 1.1 (signoff/erft_aut.toml) and for release 1.2's patched copy (signoff/erft_aut_progress.toml), the flow through placement with the floorplan check, the stage guards' bad-input cases, the project's own checks (scan shift, four-state reset, SLVT share and figures) and the bad-input cases of every own check, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it. It took 15 minutes on this machine at commit fc1e2a7, from a clean clone with an empty HOME. The clock-path slew script that the specification asks for when the SDC sets a clock-path transition is not written, since neither SDC sets one.
