@@ -1,19 +1,22 @@
 FLOW_HOME ?= /opt/orfs/flow
 
-# Plain make builds the block to GDS, signs it off and writes the hand-off views.
+# Plain make builds the 1,200 MHz grade to GDS, signs it off and writes its hand-off views, and
+# rebuilds releases 1.1 and 1.2 to check their final layouts against the recorded ones.
 .DEFAULT_GOAL := all
 PYTHON ?= python3
 BUILD := $(CURDIR)/build
+GRADE := erft_aut_1200
 
 # PLATFORM
-PLATFORM_DIR := $(BUILD)/platform/asap7
+# The grade keeps a platform copy of its own, since the releases' build writes build/platform.
+PLATFORM_DIR := $(BUILD)/$(GRADE)/platform/asap7
 
 .PHONY: platform
 platform:
 	$(PYTHON) flow/platform/setup_platform.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM_DIR)
 
 # SYNTHESIS
-WORK_HOME := $(BUILD)/erft_aut
+WORK_HOME := $(BUILD)/$(GRADE)
 ORFS_RESULTS := $(WORK_HOME)/results/asap7/erft_aut/base
 SYNTH_NETLIST := $(WORK_HOME)/synth/1_2_yosys.v
 
@@ -40,35 +43,62 @@ $(SYNTH_NETLIST): platform
 	cp -p $(ORFS_RESULTS)/1_2_yosys.v $@
 
 -include flow/pnr.mk
--include flow/progress.mk
+
+
+# RELEASES 1.1 AND 1.2
+# releases/1.1 holds release 1.1's sources, design JSON, SDC, stage settings and scripts as they
+# built it, with release 1.2's ECO. Its own Makefile builds release 1.1 in build/erft_aut and
+# release 1.2 in build/progress, and serves their function checks, sign-off and views. The final
+# DEFs of both must equal the ones recorded in releases/final_def.sha256.
+RELEASE_MAKE = $(MAKE) --no-print-directory -f releases/1.1/Makefile
+RELEASE_HASHES := releases/final_def.sha256
+
+.PHONY: release_defs release_check release_check_cases release_signoff release_views
+release_defs:
+	$(RELEASE_MAKE) progress_gds
+
+release_check: release_defs release_check_cases
+	sha256sum --check --strict $(RELEASE_HASHES)
+
+# A list whose first hash is changed in one digit must fail.
+release_check_cases:
+	mkdir -p $(BUILD)/checks/cases
+	sed '1s/^\(.\)/\1\1/; 1s/^\(.\).\(.\{63\}\)/\1\2/' $(RELEASE_HASHES) > $(BUILD)/checks/cases/final_def_changed.sha256
+	! cmp -s $(RELEASE_HASHES) $(BUILD)/checks/cases/final_def_changed.sha256
+	@if sha256sum --check --strict $(BUILD)/checks/cases/final_def_changed.sha256 > $(BUILD)/checks/cases/final_def_changed.log 2>&1; \
+		then echo "final_def_changed: the check passed a bad list"; exit 1; fi
+	grep -F ': FAILED' $(BUILD)/checks/cases/final_def_changed.log
+	@echo "final_def_changed: failed as it must"
+
+release_signoff:
+	$(RELEASE_MAKE) signoff
+
+release_views:
+	$(RELEASE_MAKE) views
 
 # CONTINUOUS INTEGRATION
-SIGNOFF_CONFIG := signoff/erft_aut.toml
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 CI_CORES ?= 8
 
 .PHONY: model_check function_check early_check ci
 model_check:
-	mkdir -p $(BUILD)
+	mkdir -p $(WORK_HOME)
 	$(PYTHON) model/aut_model.py
-	! $(PYTHON) model/aut_model.py --fault > $(BUILD)/model_fault.log 2>&1
+	! $(PYTHON) model/aut_model.py --fault > $(WORK_HOME)/model_fault.log 2>&1
 
 function_check: platform
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(CI_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(GRADE)-function -j $(CI_CORES)
 
 early_check: $(PLACE_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff/early -j $(CI_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff/$(GRADE)-early -j $(CI_CORES)
 
-# Release 1.2's patched RTL, bench and model get the same function checks.
-.PHONY: progress_model_check progress_function_check
-progress_model_check: $(PROGRESS_DESIGN)
-	$(PYTHON) $(PROGRESS_SRC)/model/aut_model.py
-	! $(PYTHON) $(PROGRESS_SRC)/model/aut_model.py --fault > $(BUILD)/progress_model_fault.log 2>&1
+# Releases 1.1 and 1.2 keep their function checks.
+.PHONY: release_function_check
+release_function_check:
+	$(RELEASE_MAKE) model_check function_check progress_model_check progress_function_check
 
-progress_function_check: $(PROGRESS_DESIGN) platform
-	signoff run $(PROGRESS_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/progress_function -j $(CI_CORES)
-
-CI_STEPS := model_check function_check progress_model_check progress_function_check place floorplan_check \
-	floorplan_check_cases stage_check_cases scan_shift xprop design_figures checks_cases early_check
+CI_STEPS := release_function_check model_check function_check place floorplan_check floorplan_check_cases \
+	stage_check_cases scan_shift xprop design_figures checks_cases early_check
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -76,39 +106,26 @@ ci: $(CI_STEPS)
 -include signoff/checks.mk
 
 # SIGN-OFF
-# The block from the netlist to GDS, the whole signoff run, and the project's own checks on the
+# The grade from the netlist to GDS, the whole signoff run, and the project's own checks on the
 # final layout with their bad-input cases. Every step runs, and the target fails if the signoff
 # verdict is FAIL or ERROR or if any own check fails. SIGNOFF OPEN, with every miss in
 # signoff/pending, passes.
-# make signoff and make views serve release 1.2, and signoff_base and views_base release 1.1.
-SIGNOFF_OUT := $(BUILD)/signoff/erft_aut
-PROGRESS_CONFIG := signoff/erft_aut_progress.toml
-PROGRESS_SIGNOFF_OUT := $(BUILD)/signoff/erft_aut-progress
+SIGNOFF_OUT := $(BUILD)/signoff/$(GRADE)
 SIGNOFF_STEPS := signoff_run checks checks_cases floorplan_check_cases
 
-# $(call sign_off,CONFIG,OUT,ODB,GDS,CHECK SETTINGS)
-define sign_off
-@failed=""; \
-for step in $(SIGNOFF_STEPS); do \
-	echo "== $$step"; \
-	case $$step in \
-		signoff_run) signoff run $(1) --record --out $(2) -j $(CI_CORES) ;; \
-		*) $(MAKE) --no-print-directory $$step CHECKS_ODB=$(3) CHECKS_GDS=$(4) $(5) ;; \
-	esac || failed="$$failed $$step"; \
-done; \
-if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed; the verdict is the last line of signoff run"
-endef
+.PHONY: all signoff views
+all: signoff views release_check
 
-.PHONY: all signoff signoff_base views views_base
-all: signoff views
+signoff: $(FINAL_GDS)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		case $$step in \
+			signoff_run) signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) -j $(CI_CORES) ;; \
+			*) $(MAKE) --no-print-directory $$step CHECKS_ODB=$(FINAL_ODB) CHECKS_GDS=$(FINAL_GDS) ;; \
+		esac || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed; the verdict is the last line of signoff run"
 
-signoff: progress_gds
-	$(call sign_off,$(PROGRESS_CONFIG),$(PROGRESS_SIGNOFF_OUT),$(PROGRESS_FINAL_ODB),$(PROGRESS_FINAL_GDS),CHECKS_DIR=$(PROGRESS_DIR)/checks CHECKS_DESIGN=$(PROGRESS_DESIGN))
-
-signoff_base: $(FINAL_GDS)
-	$(call sign_off,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(FINAL_ODB),$(FINAL_GDS),)
-
-views: progress_views
-
-views_base: block_views
+views: block_views

@@ -17,8 +17,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "clk_cfg", "period_ns": 1.886, "target_ns": 1.886}
+    {"port": "clk_core", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "clk_cfg", "period_ns": 1.666, "target_ns": 1.666}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [

@@ -24,41 +24,41 @@ set cfg_outside [at_mean_arrival clk_cfg]
 # command
 set inputs [get_ports -filter "direction == input" cmd_*]
 set outputs [get_ports -filter "direction == output" cmd_*]
-set_input_delay {*}$core_outside -max 500 $inputs
+set_input_delay {*}$core_outside -max 442 $inputs
 set_input_delay {*}$core_outside -min 0 $inputs
-set_output_delay {*}$core_outside -max 500 $outputs
+set_output_delay {*}$core_outside -max 442 $outputs
 set_output_delay {*}$core_outside -min 0 $outputs
 
 # data in
 set inputs [get_ports -filter "direction == input" din_*]
 set outputs [get_ports -filter "direction == output" din_*]
-set_input_delay {*}$core_outside -max 400 $inputs
+set_input_delay {*}$core_outside -max 354 $inputs
 set_input_delay {*}$core_outside -min 0 $inputs
-set_output_delay {*}$core_outside -max 400 $outputs
+set_output_delay {*}$core_outside -max 354 $outputs
 set_output_delay {*}$core_outside -min 0 $outputs
 
 # data out
 set inputs [get_ports -filter "direction == input" dout_*]
 set outputs [get_ports -filter "direction == output" dout_*]
-set_input_delay {*}$core_outside -max 425 $inputs
+set_input_delay {*}$core_outside -max 376 $inputs
 set_input_delay {*}$core_outside -min 0 $inputs
-set_output_delay {*}$core_outside -max 425 $outputs
+set_output_delay {*}$core_outside -max 376 $outputs
 set_output_delay {*}$core_outside -min 0 $outputs
 
 # AXI4-Lite
 set inputs [get_ports -filter "direction == input" axil_*]
 set outputs [get_ports -filter "direction == output" axil_*]
-set_input_delay {*}$cfg_outside -max 850 $inputs
+set_input_delay {*}$cfg_outside -max 751 $inputs
 set_input_delay {*}$cfg_outside -min 0 $inputs
-set_output_delay {*}$cfg_outside -max 850 $outputs
+set_output_delay {*}$cfg_outside -max 751 $outputs
 set_output_delay {*}$cfg_outside -min 0 $outputs
 
 # scan
 # The scan ports carry data only in shift. They keep the data ports' budget
 # against clk_core in every mode, whichever clock their chain runs on.
-set_input_delay {*}$core_outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$core_outside -max 354 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 354 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # RESETS

@@ -1,6 +1,6 @@
 # CLOCKS
-create_clock -name clk_core -period 943 [get_ports clk_core]
-create_clock -name clk_cfg -period 1886 -waveform {0 943} [get_ports clk_cfg]
+create_clock -name clk_core -period 833 [get_ports clk_core]
+create_clock -name clk_cfg -period 1666 -waveform {0 833} [get_ports clk_cfg]
 
 # The divider outside the block makes clk_cfg reach its pin 0 to 30 ps after
 # clk_core. Both clocks stay synchronous and are timed together.

@@ -7,6 +7,7 @@ N = 65536
 ROWS = 8192
 LANES = 8
 TILES = ROWS // LANES
+PROGRESS_BITS = 16
 
 
 # DESCRIPTOR CONSTANTS
@@ -83,6 +84,59 @@ def run_descriptor(memory, desc, fault=False):
                 memory[address] = lanes
                 outputs.append(address)
     return outputs
+
+
+# PROGRESS
+
+def progress_after_beats(limbs):
+    """Return PROGRESS after each output beat of a descriptor, in beat order.
+
+    The count rises by one on each accepted beat and returns to 0 on the
+    descriptor's last, so it runs from 0 to limbs x 8,192 - 1.
+    """
+    total = limbs * ROWS
+    return [(beat + 1) % total for beat in range(total)]
+
+
+def progress_of_stream(limb_counts):
+    """Return PROGRESS after each output beat of descriptors run back to back.
+
+    A beat of the next descriptor on the edge after the last beat of one is
+    counted from 0 again.
+    """
+    values = []
+    for limbs in limb_counts:
+        values += progress_after_beats(limbs)
+    return values
+
+
+def check_progress(limbs):
+    problems = []
+    total = limbs * ROWS
+    values = progress_after_beats(limbs)
+    if len(values) != total:
+        problems.append("%d values for %d output beats" % (len(values), total))
+    if values[-1] != 0:
+        problems.append("PROGRESS %d after the last beat, expected 0" % values[-1])
+    if max(values) != total - 1 or max(values) >= 1 << PROGRESS_BITS:
+        problems.append("maximum %d, expected %d within %d bits" % (max(values), total - 1, PROGRESS_BITS))
+    steps = [b - a for a, b in zip([0] + values[:-1], values[:-1])]
+    if any(step != 1 for step in steps):
+        problems.append("PROGRESS does not rise by one on every beat before the last")
+    if limbs == 7:
+        rises = 0
+        falls = 0
+        for a, b in zip([0] + values[:-1], values):
+            rises |= ~a & b
+            falls |= a & ~b
+        full = (1 << PROGRESS_BITS) - 1
+        if rises & full != full or falls & full != full:
+            problems.append("bits that never rise %04x, never fall %04x" % (full & ~rises, full & ~falls))
+    stream = progress_of_stream([limbs, 1])
+    if stream[total - 1] != 0 or stream[total] != 1:
+        problems.append("back to back: %d after the last beat and %d after the next descriptor's first"
+                        % (stream[total - 1], stream[total]))
+    return problems
 
 
 # CHECKS
@@ -174,6 +228,15 @@ def main():
         for problem in problems:
             print("    " + problem)
         failures += bool(problems)
+
+    for limbs in range(1, 8):
+        problems = check_progress(limbs)
+        state = "ok" if not problems else "FAIL"
+        print("PROGRESS limbs=%d max=%d  %s" % (limbs, limbs * ROWS - 1, state))
+        for problem in problems:
+            print("    " + problem)
+        failures += bool(problems)
+        cases.append(("progress", limbs))
 
     print("model: %d cases, %d failed" % (len(cases), failures))
     return 1 if failures else 0

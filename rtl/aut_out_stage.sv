@@ -13,7 +13,8 @@ module aut_out_stage (
   output logic [511:0] dout_data,
   output logic [15:0]  dout_addr,
   output logic         descriptor_done,  // the cycle after a last beat's transfer
-  output logic         done_event        // two cycles from that transfer
+  output logic         done_event,       // two cycles from that transfer
+  output logic [15:0]  progress_count    // beats of the oldest incomplete descriptor
 );
 
   localparam int LANES = 8;
@@ -140,6 +141,17 @@ module aut_out_stage (
     end else begin
       descriptor_done <= last_transfer;
       done_event <= last_transfer | descriptor_done;
+    end
+  end
+
+  // PROGRESS
+  // The count stays on the free-running clock, since the output gate may be closed on the edge
+  // that takes the first beat after a stall.
+  always_ff @(posedge clk) begin
+    if (!rst_n || last_transfer) begin
+      progress_count <= 16'd0;
+    end else if (transfer) begin
+      progress_count <= progress_count + 16'd1;
     end
   end
 

@@ -184,6 +184,7 @@ module erft_aut #(
   logic [64*LANES-1:0] capture_data;
   logic [64*LANES-1:0] exit_data;
   logic                done_event;
+  logic [15:0]         progress_count;
 
   aut_benes u_entry (
     .clk(clk_core),
@@ -234,7 +235,8 @@ module erft_aut #(
     .dout_data(dout_data),
     .dout_addr(dout_addr),
     .descriptor_done(descriptor_done),
-    .done_event(done_event)
+    .done_event(done_event),
+    .progress_count(progress_count)
   );
 
   // REGISTER FILE
@@ -263,7 +265,8 @@ module erft_aut #(
     .core_in_reset(~rst_core_sync_n),
     .queue_level(queue_level),
     .error_event(error_event),
-    .done_event(done_event)
+    .done_event(done_event),
+    .progress_count(progress_count)
   );
 
   // The chains are stitched by the flow.

@@ -2,61 +2,17 @@
 # phase and are timed together.
 related_clocks = [["clk_cfg", "clk_core"]]
 
-# The seven-metal stack that flow/platform/setup_platform.py builds from the kit.
-[platform]
-lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef", "build/platform/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
-
-[[corner]]
-name = "SS"
-rcx = "build/platform/asap7/rcx_patterns.rules"
-
-[[corner]]
-name = "TT"
-rcx = "build/platform/asap7/rcx_patterns.rules"
-
-[[corner]]
-name = "FF"
-rcx = "build/platform/asap7/rcx_patterns.rules"
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
-lib = "build/platform/asap7/lib/NLDM/fakeregfile_128x64.lib"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and their chains are put in after synthesis"
 
-# Drivers and loads are the SDC's. In shift the tester holds the data ports
-# still, and every port keeps at least the data ports' 400 ps budget.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
-# In func the scan ports carry nothing, and the SDC keeps them at the data
-# ports' budget so that no input or output is left without a delay.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
+# Drivers and loads are the SDC's.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
-
-[[mode]]
-name = "func"
-sdc = ["constraints/erft_aut_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/erft_aut_shift.sdc"]
 
 # AXI4-Lite address bits 1:0 select no register, and only byte 0 of a write
 # holds register bits, so these inputs reach nothing.

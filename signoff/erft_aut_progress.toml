@@ -1,6 +1,6 @@
 # Release 1.2: release 1.1's layout with the PROGRESS register put in by a placement ECO. The
 # patched RTL and bench are copies under build/progress (make progress_source).
-include = ["signoff/erft_aut.limits.toml", "signoff/erft_aut.power.toml", "signoff/erft_aut.common.toml"]
+include = ["signoff/erft_aut.limits.toml", "signoff/erft_aut.power.toml", "signoff/erft_aut.common.toml", "signoff/erft_aut.release.toml"]
 name = "erft_aut-progress"
 design = "build/progress/design.json"
 

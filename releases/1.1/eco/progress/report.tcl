@@ -1,5 +1,5 @@
-source flow/scripts/pnr_util.tcl
-source flow/scripts/routed_timing.tcl
+source releases/1.1/flow/scripts/pnr_util.tcl
+source releases/1.1/flow/scripts/routed_timing.tcl
 set_thread_count $::env(NUM_CORES)
 
 # PATHS OF THE CHANGE

@@ -59,7 +59,7 @@ def main():
         sys.exit("eco_netlist: no cells")
 
     with open(args.out, "w") as out:
-        out.write(f"# written by flow/scripts/eco_netlist.py from {args.netlist}\n")
+        out.write(f"# written by releases/1.1/flow/scripts/eco_netlist.py from {args.netlist}\n")
         out.write("set patch_cells {\n")
         for name, master, pins in cells:
             out.write(f"  {{{tcl_word(name)} {master} {{{' '.join(tcl_word(p) for p in pins)}}}}}\n")

@@ -1,4 +1,4 @@
-source flow/scripts/pnr_util.tcl
+source releases/1.1/flow/scripts/pnr_util.tcl
 set_thread_count $::env(NUM_CORES)
 
 # PROGRESS ECO: SPLICE AND PLACE

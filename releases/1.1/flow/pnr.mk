@@ -1,0 +1,601 @@
+# PLACE AND ROUTE STAGES
+PNR_THREADS ?= 6
+PNR_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(CURDIR)/releases/1.1/flow/config.mk)
+ifeq ($(strip $(PNR_VT)),)
+  $(error no ASAP7_USE_VT read from releases/1.1/flow/config.mk)
+endif
+FLOORPLAN_ODB := $(WORK_HOME)/floorplan/floorplan.odb
+PDN_ODB := $(WORK_HOME)/pdn/pdn.odb
+PLACE_ODB := $(WORK_HOME)/place/place.odb
+CTS_ODB := $(WORK_HOME)/cts/cts.odb
+GRT_ODB := $(WORK_HOME)/grt/grt.odb
+ROUTED_DEF := $(WORK_HOME)/route/route.def
+ECO_DEF := $(WORK_HOME)/eco/eco.def
+ROUTE_TECH_LEF := $(WORK_HOME)/route/tech_route.lef
+FINAL_ODB := $(WORK_HOME)/final/final.odb
+FINAL_GDS := $(WORK_HOME)/final/final.gds
+PNR_UTIL := releases/1.1/flow/scripts/pnr_util.tcl
+ROUTED_TIMING := releases/1.1/flow/scripts/routed_timing.tcl
+PNR_PYTHON := $(or $(PYTHON_EXE),python3)
+OPENROAD_RUN := timeout 3600 openroad -no_init -no_splash -exit
+
+# The fast corner takes the platform's BC libraries, which carry two dates for some families.
+# The SRAM has one typical view, read at both corners.
+FAST_LIB_FAMILIES := AO@211120 INVBUF@220122 OA@211120 SIMPLE@211120 SEQ@220123
+
+# $(call fast_cell_libs,KIT): the fast corner's cell Liberty files in a kit's folder
+fast_cell_libs = $(foreach vt,$(PNR_VT),$(foreach family,$(FAST_LIB_FAMILIES), \
+	$(wildcard $(1)/lib/NLDM/asap7sc7p5t_$(subst @,_$(vt)_FF_nldm_,$(family)).lib*)))
+
+# Each stage's script gets its settings in the environment.
+PNR_ENV = $(PNR_BASE_ENV) $(PNR_SETTINGS)
+PNR_SETTINGS = $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) \
+	$(ROUTE_SETTINGS) $(ECO_SETTINGS)
+PNR_BASE_ENV = \
+	NUM_CORES=$(PNR_THREADS) \
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	CELL_LEFS="$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)" \
+	MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	SLOW_LIBS="$(foreach vt,$(PNR_VT),$(foreach family,AO INVBUF OA SEQ SIMPLE, \
+		$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
+		$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
+	TYPICAL_LIBS="$(foreach vt,$(PNR_VT),$(foreach family,AO INVBUF OA SEQ SIMPLE, \
+		$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*))) \
+		$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
+	FAST_LIBS="$(call fast_cell_libs,$(PLATFORM_DIR)) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
+	TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	FUNC_SDC=releases/1.1/constraints/erft_aut_func.sdc \
+	SHIFT_SDC=releases/1.1/constraints/erft_aut_shift.sdc \
+	SRAM_MASTER=fakeregfile_128x64 \
+	MACRO_ORIENTATIONS="R0 MY" \
+	TOP_LAYER=M7 \
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
+	PDN_ODB=$(PDN_ODB) \
+	PLACE_ODB=$(PLACE_ODB) \
+	CTS_ODB=$(CTS_ODB) \
+	GRT_ODB=$(GRT_ODB) \
+	ROUTED_DEF=$(ROUTED_DEF) \
+	ECO_DEF=$(ECO_DEF) \
+	ROUTE_TECH_LEF=$(ROUTE_TECH_LEF) \
+	FINAL_ODB=$(FINAL_ODB)
+
+# STAGE INPUTS
+# A stage runs again when the content of its inputs or its settings change, not their dates, so
+# that a new checkout over a kept build folder reruns nothing that is unchanged. Each stage has a
+# stamp that holds the checksums of its input files and its settings. The stamp is rewritten only
+# when that changes, and the stage's database depends on the stamp alone.
+STAMP_DIR := $(WORK_HOME)/stamps
+
+# $(call stamp,SETTINGS): the recipe of a stamp whose prerequisites are the stage's input files
+define stamp
+@mkdir -p $(@D)
+@{ for file in $(filter-out FORCE,$^); do echo "$$(sha256sum < $$file | cut -c1-64) $$(basename $$file)"; done; \
+	echo '$(subst $(CURDIR)/,,$(subst $(WORK_HOME),WORK_HOME,$(PNR_BASE_ENV) $(1)))'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# The platform's own stamp holds the checksum of its edited files, so that every stage reruns
+# when a run-time copy of the kit changes.
+PLATFORM_STAMP := $(PLATFORM_DIR)/stamp
+$(PLATFORM_STAMP): platform ;
+
+# $(call run_stage,NAME,RUNNER,PATTERN[,LOG]): the recipe of a stage that runs releases/1.1/flow/scripts/NAME.tcl,
+# keeps its log beside the output (NAME.log or LOG.log), removes the output if the script fails,
+# and prints the log's summary lines
+OPENROAD_LONG_RUN := timeout 7200 openroad -no_init -no_splash -exit
+define run_stage
+mkdir -p $(@D)
+@echo "openroad releases/1.1/flow/scripts/$(1).tcl > $(@D)/$(or $(4),$(1)).log"
+@$(PNR_ENV) $(2) releases/1.1/flow/scripts/$(1).tcl > $(@D)/$(or $(4),$(1)).log 2>&1 \
+	|| { tail -40 $(@D)/$(or $(4),$(1)).log; rm -f $@; exit 1; }
+grep -E '$(3)' $(@D)/$(or $(4),$(1)).log
+endef
+
+# FLOORPLAN
+# The SRAM halo is 20 sites by 2 rows. A channel holds one scan flop per SRAM signal pin and five
+# hold buffers per SRAM input at half density.
+# The outline is fixed at RTL freeze. doc/plan.rst derives it from 48% utilization at an aspect of
+# 1.2, and the floorplan check holds the core to it.
+FLOORPLAN_SETTINGS = \
+	DIE_AREA="0 0 102.492 122.040" \
+	CORE_AREA="2.160 2.160 100.332 119.880" \
+	TAP_DISTANCE=25 \
+	MACRO_HALO_X=1.08 \
+	MACRO_HALO_Y=0.54 \
+	MIN_ROW_BESIDE_MACRO=14 \
+	MIN_ROW_GAP=8 \
+	CHANNEL_REGISTER=SDFHx1_ASAP7_75t_L \
+	HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+	HOLD_BUFFERS_PER_INPUT=5 \
+	CHANNEL_DENSITY=0.5 \
+	PIN_LAYER_HORIZONTAL=M4 \
+	PIN_LAYER_VERTICAL=M5 \
+	PIN_CORNER_KEEPOUT=1.0
+
+.PHONY: floorplan
+floorplan: $(FLOORPLAN_ODB)
+
+$(STAMP_DIR)/floorplan: $(SYNTH_NETLIST) releases/1.1/flow/scripts/floorplan.tcl $(PNR_UTIL) $(PLATFORM_STAMP) FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan
+	$(call run_stage,floorplan,$(OPENROAD_RUN),^(core|channel|utilization))
+	$(MAKE) --no-print-directory -f releases/1.1/Makefile layout_image DATABASE=$@ IMAGE=$(@D)/floorplan.png
+
+# POWER GRID
+# Bumps of each rail stand on a 40 um lattice, VSS 20 um from VDD in x and y, under 10 um pads.
+PDN_SETTINGS = \
+	BUMP_PITCH=40 \
+	BUMP_RAIL_SHIFT=20 \
+	BUMP_PAD=10 \
+	BUMPS_CSV=$(WORK_HOME)/pdn/bumps.csv
+
+.PHONY: pdn
+pdn: $(PDN_ODB)
+
+$(STAMP_DIR)/pdn: $(FLOORPLAN_ODB) releases/1.1/flow/scripts/pdn.tcl $(PNR_UTIL) $(PLATFORM_STAMP) FORCE
+	$(call stamp,$(PDN_SETTINGS))
+
+$(PDN_ODB): $(STAMP_DIR)/pdn
+	$(call run_stage,pdn,$(OPENROAD_RUN),^(bump|VDD|VSS))
+	$(MAKE) --no-print-directory -f releases/1.1/Makefile layout_image DATABASE=$@ IMAGE=$(@D)/pdn.png
+
+# PLACEMENT
+PLACE_SETTINGS = \
+	PLACE_DENSITY=0.62 \
+	TIE_HIGH=TIEHIx1_ASAP7_75t_L/H \
+	TIE_LOW=TIELOx1_ASAP7_75t_L/L \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: place
+place: $(PLACE_ODB)
+
+$(STAMP_DIR)/place: $(PDN_ODB) releases/1.1/flow/scripts/place.tcl $(PNR_UTIL) $(wildcard releases/1.1/constraints/*.sdc) $(PLATFORM_STAMP) FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+
+$(PLACE_ODB): $(STAMP_DIR)/place
+	$(call run_stage,place,$(OPENROAD_RUN),^(scan flops|chain|Design area|placed cells|worst slack|tns))
+	$(MAKE) --no-print-directory -f releases/1.1/Makefile layout_image DATABASE=$@ IMAGE=$(@D)/place.png
+
+# CLOCK TREE
+# A delay buffer adds about 28 ps at the slow corner. The SRAM clocks lead by 105 ps at the slow
+# corner so that at least 50 ps remain at the fast one.
+CTS_SETTINGS = \
+	CLOCK_WIRE_LAYER=M5 \
+	CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+	CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
+	CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
+	CLOCK_DELAY_STEP=28 \
+	CLOCK_TARGET_QUANTILE=0.9 \
+	CLOCK_SRAM_ADVANCE=105 \
+	CLOCK_SRAM_LATE=5 \
+	CLOCK_SRAM_EARLY=25 \
+	CLOCK_SRAM_BUFFER=BUFx8_ASAP7_75t_L \
+	CLOCK_GATE_BUFFER=BUFx8_ASAP7_75t_L \
+	CLOCK_MAX_SLEW=50 \
+	CLOCK_HANG_RADIUS=30 \
+	PORT_REGISTER_OFFSET=30 \
+	SETUP_MARGIN=5 \
+	HOLD_MARGIN=5 \
+	HOLD_DELAY_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L"
+
+.PHONY: cts
+cts: $(CTS_ODB)
+
+$(STAMP_DIR)/cts: $(PLACE_ODB) releases/1.1/flow/scripts/cts.tcl $(PNR_UTIL) $(wildcard releases/1.1/constraints/*.sdc) $(PLATFORM_STAMP) FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(CTS_ODB): $(STAMP_DIR)/cts
+	$(call run_stage,cts,$(OPENROAD_RUN),^(slow clock|balance|delay buffers|sram clock lead|clk_cfg trim|latency|port registers|clock slew|clock tree cells|cells from|setup|hold|cts stage))
+	$(MAKE) --no-print-directory -f releases/1.1/Makefile layout_image DATABASE=$@ IMAGE=$(@D)/cts.png
+
+# GLOBAL ROUTE
+# At the platform's 0.25 on every layer, M2 and M3 carried 33 and 35% of their capacity and M4 to
+# M7 6 to 21%, and the detailed router's first pass left 12,500 markers, nearly all on M2 and M3.
+# Their adjustments rise to move demand up, while M4 to M7 keep 0.25 for the buses over the
+# SRAM field. The stage runs in an offscreen GUI session, which alone fills the routing heat map.
+GRT_SETTINGS = \
+	SIGNAL_LAYERS=M2-M7 \
+	CLOCK_LAYERS=M4-M7 \
+	LAYER_ADJUSTMENTS="M2 0.5 M3 0.4 M4-M7 0.25" \
+	FIELD_LAYER=M6 \
+	GRT_SLEW_MARGIN=20 \
+	GRT_SETUP_LOSS=20 \
+	GRT_HOLD_LOSS=5
+OPENROAD_GUI_RUN := QT_QPA_PLATFORM=offscreen timeout 3600 openroad -gui -no_init -no_splash -exit
+
+.PHONY: grt
+grt: $(GRT_ODB)
+
+$(STAMP_DIR)/grt: $(CTS_ODB) releases/1.1/flow/scripts/grt.tcl $(PNR_UTIL) $(wildcard releases/1.1/constraints/*.sdc) $(PLATFORM_STAMP) FORCE
+	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS))
+
+$(GRT_ODB): $(STAMP_DIR)/grt
+	$(call run_stage,grt,$(OPENROAD_GUI_RUN),^(antenna|repair round|setup|hold|cells from|global route))
+	cat $(@D)/overflow.txt
+
+# DETAILED ROUTE AND FILL
+# Fillers come in every threshold voltage used, since a row gap takes its neighbours' implant.
+ROUTE_SETTINGS = \
+	ROUTE_THREADS=8 \
+	FILL_CELLS="$(foreach vt,$(PNR_VT),FILLERxp5_ASAP7_75t_$(vt:%VT=%) FILLER_ASAP7_75t_$(vt:%VT=%))" \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+# The router gets a run-time copy of the technology without V9 and Pad, which stand on M7 once
+# M8 and M9 are gone and crash its track assignment. The routed DEF is read back into the
+# platform's technology for the final database.
+$(ROUTE_TECH_LEF): $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	mkdir -p $(@D)
+	awk '/^LAYER (V9|Pad)$$/ { skip = 1 } !skip { print } skip && /^END (V9|Pad)$$/ { skip = 0 }' $< > $@
+	! grep -Eq '^LAYER (V9|Pad)$$|^LAYER (M8|M9|V7|V8)$$' $@ || { rm -f $@; exit 1; }
+	grep -Eq '^LAYER M7$$' $@ || { rm -f $@; exit 1; }
+
+.PHONY: route
+route: $(FINAL_ODB)
+
+$(STAMP_DIR)/route: $(GRT_ODB) $(ROUTE_TECH_LEF) releases/1.1/flow/scripts/route.tcl $(PNR_UTIL) $(PLATFORM_STAMP) FORCE
+	$(call stamp,$(GRT_SETTINGS) $(ROUTE_SETTINGS))
+
+$(ROUTED_DEF): $(STAMP_DIR)/route
+	$(call run_stage,route,$(OPENROAD_LONG_RUN),^detailed route)
+
+# TIMING ECO
+# The last slew, setup and hold misses of the extracted layout are repaired on the routed database,
+# with margins over the flow's extraction for sign-off's own. Extraction runs in sessions of its
+# own before and after the repair, since it drops the router's patches from a session's wires, and
+# reads the DEF into the platform's technology, as the final stage does.
+# The repair session lists the nets that it changed, and the clock nets with a pin over
+# ECO_CLOCK_SLEW, and a scratch session routes those alone while it holds every other net's wires
+# as special wires. The new wiring is spliced into the repaired DEF, and the router's checker reads
+# the result. A held net that blocks a new pin, or that a checker's marker names beside a routed
+# net, is listed too, and the route is tried again, up to ECO_ROUTE_ATTEMPTS times. The block is
+# then filled, every net outside the last list must have kept its routed wiring, and no clock pin
+# may read over ECO_CLOCK_SLEW.
+ECO_SETTINGS = \
+	ECO_SLEW_MARGIN=10 \
+	ECO_SETUP_MARGIN=5 \
+	ECO_HOLD_MARGIN=8 \
+	ECO_ROUTE_ITERATIONS=8 \
+	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+	ECO_CLOCK_SLEW=57 \
+	ECO_CHECK_STEP=630
+ECO_ROUTE_ATTEMPTS := 6
+ECO_DIR := $(WORK_HOME)/eco
+ECO_FILES = ECO_REPAIRED_DEF=$(ECO_DIR)/repaired.def ECO_SPLICED_DEF=$(ECO_DIR)/spliced.def \
+	ECO_ROUTE_DEF=$(ECO_DIR)/route/eco_route.def
+ECO_ROUTED_NETS := $(ECO_DIR)/routed_nets.txt
+
+# Nets that a functional ECO changed ahead of this stage are routed with the repair's own.
+ECO_EXTRA_NETS ?=
+
+.PHONY: eco
+eco: $(ECO_DEF)
+
+$(STAMP_DIR)/eco: $(ROUTED_DEF) releases/1.1/flow/scripts/eco.tcl releases/1.1/flow/scripts/extract.tcl releases/1.1/flow/scripts/eco_route.tcl \
+		releases/1.1/flow/scripts/eco_splice.py releases/1.1/flow/scripts/eco_check.tcl releases/1.1/flow/scripts/gcell_grid.tcl releases/1.1/flow/scripts/eco_fill.tcl releases/1.1/flow/scripts/clock_slew.tcl $(PNR_UTIL) $(ROUTED_TIMING) $(wildcard releases/1.1/constraints/*.sdc) \
+		$(ECO_EXTRA_NETS) $(PLATFORM_STAMP) FORCE
+	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
+
+$(ECO_DEF): $(STAMP_DIR)/eco
+	rm -rf $(ECO_DIR)
+	$(call run_stage,extract,EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_SPEF=$(@D)/before.spef \
+		$(OPENROAD_RUN),^(before|slew|setup|hold|clock),before)
+	$(call run_stage,eco,$(ECO_FILES) EXTRACT_SPEF=$(@D)/before.spef ECO_ROUTE_NETS=$(@D)/changed_nets.txt \
+		$(OPENROAD_LONG_RUN),^ECO)
+	LC_ALL=C sort -u $(@D)/changed_nets.txt $(ECO_EXTRA_NETS) > $(@D)/route_nets_1.txt
+	@if [ -s $(@D)/route_nets_1.txt ]; then \
+		attempt=1; \
+		while :; do \
+			list=$(@D)/route_nets_$$attempt.txt; next=$(@D)/route_nets_$$((attempt + 1)).txt; \
+			echo "eco: attempt $$attempt routes $$(wc -l < $$list) nets"; \
+			if $(PNR_ENV) $(ECO_FILES) ECO_ROUTE_NETS=$$list ECO_ROUTE_NETS_NEXT=$$next $(OPENROAD_LONG_RUN) \
+					releases/1.1/flow/scripts/eco_route.tcl > $(@D)/eco_route_$$attempt.log 2>&1 \
+				&& $(PNR_PYTHON) releases/1.1/flow/scripts/eco_splice.py splice --repaired $(@D)/repaired.def \
+					--routed $(@D)/route/eco_route.def --nets $$list --out $(@D)/spliced.def \
+				&& $(PNR_ENV) $(ECO_FILES) ECO_ROUTE_NETS=$$list ECO_ROUTE_NETS_NEXT=$$next $(OPENROAD_RUN) \
+					releases/1.1/flow/scripts/eco_check.tcl > $(@D)/eco_check_$$attempt.log 2>&1; then \
+				grep -E '^eco (route|check):' $(@D)/eco_route_$$attempt.log $(@D)/eco_check_$$attempt.log; break; \
+			fi; \
+			grep -hE '^eco (route|check):|^Error' $(@D)/eco_route_$$attempt.log $(@D)/eco_check_$$attempt.log 2>/dev/null; \
+			if [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ] || [ ! -s $$next ]; then rm -f $@; exit 1; fi; \
+			attempt=$$((attempt + 1)); \
+		done; \
+		cp $(@D)/route_nets_$$attempt.txt $(ECO_ROUTED_NETS); \
+	else \
+		echo "eco: no net changed"; : > $(ECO_ROUTED_NETS); cp $(@D)/repaired.def $(@D)/spliced.def; \
+	fi
+	$(call run_stage,eco_fill,$(ECO_FILES) $(OPENROAD_RUN),^eco fill)
+	$(PNR_PYTHON) releases/1.1/flow/scripts/eco_splice.py held --routed $(ROUTED_DEF) --eco $@ --nets $(ECO_ROUTED_NETS) \
+		|| { rm -f $@; exit 1; }
+	$(call run_stage,extract,EXTRACT_DEF=$@ EXTRACT_SPEF=$(@D)/after.spef EXTRACT_CHECK_CLOCK_SLEW=1 \
+		$(OPENROAD_RUN),^(after|slew|setup|hold|clock),after)
+
+$(STAMP_DIR)/final: $(ECO_DEF) releases/1.1/flow/scripts/final.tcl $(PNR_UTIL) $(ROUTED_TIMING) $(wildcard releases/1.1/constraints/*.sdc) $(PLATFORM_STAMP) FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(FINAL_ODB): $(STAMP_DIR)/final
+	$(call run_stage,final,$(OPENROAD_RUN),^([Tt]otal wire|[Ww]ire length|setup|hold))
+	$(MAKE) --no-print-directory -f releases/1.1/Makefile layout_image DATABASE=$@ IMAGE=$(@D)/final.png
+
+# GDS
+# The SRAM has no layout in the kit and stays an empty cell, as the platform allows for its
+# placeholder memories.
+GDS_CELLS := $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+$(STAMP_DIR)/gds: $(FINAL_ODB) releases/1.1/flow/scripts/gds.py $(PLATFORM_STAMP) FORCE
+	$(call stamp,$(GDS_CELLS))
+
+$(FINAL_GDS): $(STAMP_DIR)/gds
+	$(PNR_PYTHON) releases/1.1/flow/scripts/gds.py $(basename $(FINAL_ODB)).def $@ --top erft_aut \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+			$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
+			$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef)) \
+		$(foreach gds,$(GDS_CELLS),--cells $(gds)) \
+		--allow-empty 'fakeregfile_128x64$$' > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
+	cat $(@D)/gds.log
+
+# HAND-OFF VIEWS
+# The abstract LEF, the netlists with and without supplies, the timing models of each corner, the
+# final SPEF and the SDC of both modes. Each corner's models are written in a session of their own,
+# from a run-time copy of the SDC without the driving cell, which the session adds back for the
+# values that it measures on the flat block. The SDC is written back from a session that has read
+# the constraints as the flow reads them, so that it needs neither the sign-off install nor the
+# constraints folder. make views then reads every view back and runs the bad-view cases.
+VIEWS_DIR := $(WORK_HOME)/views
+VIEW_SDC_DIR := $(WORK_HOME)/view_sdc
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_FILES = $(VIEWS_DIR)/erft_aut.lef $(VIEWS_DIR)/erft_aut.spef $(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%.lib) \
+	$(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%_min.lib) $(VIEW_MODES:%=$(VIEWS_DIR)/erft_aut_%.sdc)
+
+.PHONY: block_views
+block_views: $(VIEW_FILES)
+	rm -rf $(VIEWS_DIR)/model_sdc $(VIEWS_DIR)/erft_aut_common.sdc
+	$(MAKE) --no-print-directory -f releases/1.1/Makefile views_check
+	$(MAKE) --no-print-directory -f releases/1.1/Makefile views_check_cases
+	ls $(VIEWS_DIR)
+
+$(VIEWS_DIR)/erft_aut.lef: $(FINAL_ODB) releases/1.1/flow/scripts/views.tcl
+	mkdir -p $(@D)
+	@$(PNR_ENV) VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD_RUN) releases/1.1/flow/scripts/views.tcl > $(@D)/abstract.log 2>&1 \
+		|| { tail -40 $(@D)/abstract.log; rm -f $@; exit 1; }
+	grep '^views:' $(@D)/abstract.log
+
+$(VIEWS_DIR)/erft_aut.spef: $(FINAL_ODB)
+	mkdir -p $(@D)
+	cp $(basename $(FINAL_ODB)).spef $@
+
+# The reference pins of the port budgets are chosen over all corners of the views at once.
+$(VIEW_MODES:%=$(VIEWS_DIR)/erft_aut_%.sdc): $(VIEWS_DIR)/erft_aut_%.sdc: $(FINAL_ODB) releases/1.1/constraints/erft_aut_%.sdc \
+		releases/1.1/constraints/erft_aut_common.sdc releases/1.1/flow/scripts/views.tcl $(PNR_UTIL) $(ROUTED_TIMING)
+	mkdir -p $(@D)
+	@$(PNR_ENV) VIEW=sdc VIEW_MODE=$* VIEW_CORNERS="$(VIEW_CORNERS)" FUNC_SDC=releases/1.1/constraints/erft_aut_$*.sdc \
+		VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD_RUN) releases/1.1/flow/scripts/views.tcl > $(@D)/sdc_$*.log 2>&1 \
+		|| { tail -40 $(@D)/sdc_$*.log; rm -f $@; exit 1; }
+	grep '^views:' $(@D)/sdc_$*.log
+
+$(VIEW_SDC_DIR)/erft_aut_func.sdc: releases/1.1/constraints/erft_aut_func.sdc releases/1.1/constraints/erft_aut_common.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' releases/1.1/constraints/erft_aut_common.sdc > $(@D)/erft_aut_common.sdc
+	grep '^set_driving_cell' releases/1.1/constraints/erft_aut_common.sdc > $(@D)/erft_aut_drivers.sdc || { rm -f $@; exit 1; }
+	sed 's|^source releases/1.1/constraints/erft_aut_common.sdc|source $(@D)/erft_aut_common.sdc|' $< > $@
+	grep -q '^source $(@D)/erft_aut_common.sdc' $@ || { rm -f $@; exit 1; }
+
+# Each session writes the main view and then the early view beside it.
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%.lib): $(VIEWS_DIR)/erft_aut_%.lib: $(FINAL_ODB) $(VIEW_SDC_DIR)/erft_aut_func.sdc \
+		releases/1.1/flow/scripts/views.tcl $(PNR_UTIL) $(ROUTED_TIMING)
+	mkdir -p $(@D)
+	@$(PNR_ENV) VIEW=liberty VIEW_CORNER=$* FUNC_SDC=$(VIEW_SDC_DIR)/erft_aut_func.sdc \
+		DRIVER_SDC=$(VIEW_SDC_DIR)/erft_aut_drivers.sdc VIEWS_DIR=$(VIEWS_DIR) \
+		$(OPENROAD_RUN) releases/1.1/flow/scripts/views.tcl > $(@D)/liberty_$*.log 2>&1 \
+		|| { tail -40 $(@D)/liberty_$*.log; rm -f $@ $(@D)/erft_aut_$*_min.lib; exit 1; }
+	grep '^views:' $(@D)/liberty_$*.log
+
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/erft_aut_%_min.lib): $(VIEWS_DIR)/erft_aut_%_min.lib: $(VIEWS_DIR)/erft_aut_%.lib
+	@test -f $@ || { echo "no $@ beside $<"; rm -f $<; exit 1; }
+
+# VIEWS CHECK
+# The views are read back without the flow's setup. The abstract goes into the seven-metal
+# technology with the cell LEFs. Each mode's SDC is read on the flat block at all corners and must
+# give every port's arrival or required time and every group's worst slack of the constraints
+# within VIEWS_SDC_TOLERANCE (ps), which allows for the four decimals that write_sdc keeps.
+# Each corner's Liberty views are timed in OpenSTA in a top that holds the block alone, under the
+# functional SDC, and each group's worst slack must agree with the flat block's at that corner
+# within VIEWS_SLACK_TOLERANCE (ps). The driving cell at the top sees the view's one pin
+# capacitance, where the flat block's timer takes the low end of the pin buffer's capacitance
+# range for early arrivals. At SS that moves the early clock edge at the block by 1.4 ps and a
+# data input by 0.3 ps, and the load interpolation at 4 fF adds less than 0.1 ps, so the bound is
+# 1.8 ps. The check builds nothing and fails on a view that is not there.
+VIEWS_CHECK_DIR := $(WORK_HOME)/check/views
+VIEWS_SDC_TOLERANCE := 0.01
+VIEWS_SLACK_TOLERANCE := 2.0
+VIEWS_CHECK_GROUPS := cmd din dout axil
+STA_RUN := timeout 3600 sta -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# $(call views_flat,MODE,CORNERS,SDC,NAME): the flat block's figures in $(VIEWS_CHECK_DIR)/NAME.fig,
+# SDC being a file or "constraints"
+views_flat = $(PNR_ENV) FUNC_SDC=releases/1.1/constraints/erft_aut_$(1).sdc CHECK_CORNERS="$(2)" CHECK_SDC=$(3) \
+	FIGURES=$(VIEWS_CHECK_DIR)/$(4).fig CHECK_WRITTEN_SDC=$(VIEWS_CHECK_DIR)/$(4).sdc \
+	$(OPENROAD_RUN) releases/1.1/flow/checks/views_flat.tcl > $(VIEWS_CHECK_DIR)/$(4).log 2>&1 \
+	|| { tail -20 $(VIEWS_CHECK_DIR)/$(4).log; exit 1; }
+
+# $(call views_top,CORNER,VIEWS,NAME): the top's figures in $(VIEWS_CHECK_DIR)/NAME.fig
+views_top = $(PNR_ENV) CHECK_CORNER=$(1) VIEWS_DIR=$(2) VIEW_SDC=$(VIEWS_DIR)/erft_aut_func.sdc \
+	FLAT_FIGURES=$(VIEWS_CHECK_DIR)/flat_$(1).fig TOP_DIR=$(VIEWS_CHECK_DIR)/$(3) \
+	FIGURES=$(VIEWS_CHECK_DIR)/$(3).fig $(STA_RUN) releases/1.1/flow/checks/views_top.tcl > $(VIEWS_CHECK_DIR)/$(3).log 2>&1 \
+	|| { tail -20 $(VIEWS_CHECK_DIR)/$(3).log; exit 1; }
+
+# $(call views_compare,LOG,SETTINGS): a comparison of figures, with its log printed
+views_compare = $(2) $(OPENROAD_RUN) releases/1.1/flow/checks/views_compare.tcl > $(1) 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(1); exit $$status
+
+.PHONY: views_check views_lef_check views_sdc_check views_liberty_check views_check_cases
+views_check: views_lef_check views_sdc_check views_liberty_check
+
+views_lef_check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@$(PNR_ENV) CHECK_LEF=$(VIEWS_DIR)/erft_aut.lef $(OPENROAD_RUN) releases/1.1/flow/checks/views_lef.tcl \
+		> $(VIEWS_CHECK_DIR)/lef.log 2>&1; status=$$?; grep -E '^(pass|FAIL|views_lef)' $(VIEWS_CHECK_DIR)/lef.log \
+		|| tail -20 $(VIEWS_CHECK_DIR)/lef.log; exit $$status
+
+views_sdc_check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@for mode in $(VIEW_MODES); do \
+		test -f $(VIEWS_DIR)/erft_aut_$$mode.sdc || { echo "views_check: FAIL: no $(VIEWS_DIR)/erft_aut_$$mode.sdc"; exit 1; }; \
+		$(call views_flat,$$mode,$(VIEW_CORNERS),constraints,sdc_$${mode}_constraints); \
+		$(call views_flat,$$mode,$(VIEW_CORNERS),$(VIEWS_DIR)/erft_aut_$$mode.sdc,sdc_$${mode}_views); \
+		( $(call views_compare,$(VIEWS_CHECK_DIR)/sdc_$$mode.log,COMPARE=sdc CHECK_MODE=$$mode \
+			TOLERANCE=$(VIEWS_SDC_TOLERANCE) REFERENCE_FIGURES=$(VIEWS_CHECK_DIR)/sdc_$${mode}_constraints.fig \
+			CHECK_FIGURES=$(VIEWS_CHECK_DIR)/sdc_$${mode}_views.fig \
+			REFERENCE_WRITTEN_SDC=$(VIEWS_CHECK_DIR)/sdc_$${mode}_constraints.sdc \
+			CHECK_WRITTEN_SDC=$(VIEWS_CHECK_DIR)/sdc_$${mode}_views.sdc) ) || exit 1; \
+	done
+
+views_liberty_check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+		for file in $(VIEWS_DIR)/erft_aut_$$corner.lib $(VIEWS_DIR)/erft_aut_$${corner}_min.lib $(VIEWS_DIR)/erft_aut.v \
+			$(VIEWS_DIR)/erft_aut_func.sdc; do \
+			test -f $$file || { echo "views_check: FAIL: no $$file"; exit 1; }; \
+		done; \
+		$(call views_flat,func,$$corner,$(VIEWS_DIR)/erft_aut_func.sdc,flat_$$corner); \
+		$(call views_top,$$corner,$(VIEWS_DIR),top_$$corner); \
+		( $(call views_compare,$(VIEWS_CHECK_DIR)/liberty_$$corner.log,COMPARE=liberty CHECK_CORNER=$$corner \
+			CHECK_GROUPS="$(VIEWS_CHECK_GROUPS)" TOLERANCE=$(VIEWS_SLACK_TOLERANCE) \
+			FLAT_FIGURES=$(VIEWS_CHECK_DIR)/flat_$$corner.fig TOP_FIGURES=$(VIEWS_CHECK_DIR)/top_$$corner.fig) ) || exit 1; \
+	done
+
+# VIEWS CHECK CASES
+# Each case spoils a good view in one way (releases/1.1/tests/cases/NAME.tcl writes it into its own folder),
+# and the check named after it must fail with the given message. The cases reuse the good views'
+# figures of views_check and make them when they are missing.
+VIEWS_CASES := \
+	views_lef_pin_moved:lef:"FAIL: 1 pins off their edge or layer din_data[70]" \
+	views_liberty_ss_as_ff:liberty_FF:"FAIL: FF cmd input setup" \
+	views_sdc_delay_changed:sdc_func:"FAIL: func SS input arrivals"
+
+views_check_cases:
+	mkdir -p $(VIEWS_CHECK_DIR)/cases
+	@test -f $(VIEWS_CHECK_DIR)/flat_FF.fig || { $(call views_flat,func,FF,$(VIEWS_DIR)/erft_aut_func.sdc,flat_FF); }
+	@test -f $(VIEWS_CHECK_DIR)/sdc_func_constraints.fig || \
+		{ $(call views_flat,func,$(VIEW_CORNERS),constraints,sdc_func_constraints); }
+	@for entry in $(VIEWS_CASES); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; check=$${rest%%:*}; expected=$${rest#*:}; \
+		work=$(VIEWS_CHECK_DIR)/cases/$$name; rm -rf $$work; mkdir -p $$work; \
+		GOOD_VIEWS=$(VIEWS_DIR) CASE_DIR=$$work $(OPENROAD_RUN) releases/1.1/tests/cases/$$name.tcl > $$work/case.log 2>&1 \
+			|| { cat $$work/case.log; exit 1; }; \
+		log=$$work/check.log; \
+		case $$check in \
+			lef) $(PNR_ENV) CHECK_LEF=$$work/erft_aut.lef $(OPENROAD_RUN) releases/1.1/flow/checks/views_lef.tcl > $$log 2>&1;; \
+			liberty_*) corner=$${check#liberty_}; \
+				$(call views_top,$$corner,$$work,cases/$$name/top); \
+				COMPARE=liberty CHECK_CORNER=$$corner CHECK_GROUPS="$(VIEWS_CHECK_GROUPS)" \
+					TOLERANCE=$(VIEWS_SLACK_TOLERANCE) FLAT_FIGURES=$(VIEWS_CHECK_DIR)/flat_$$corner.fig \
+					TOP_FIGURES=$(VIEWS_CHECK_DIR)/cases/$$name/top.fig \
+					$(OPENROAD_RUN) releases/1.1/flow/checks/views_compare.tcl > $$log 2>&1;; \
+			sdc_*) mode=$${check#sdc_}; \
+				$(call views_flat,$$mode,$(VIEW_CORNERS),$$work/erft_aut_$$mode.sdc,cases/$$name/flat); \
+				COMPARE=sdc CHECK_MODE=$$mode TOLERANCE=$(VIEWS_SDC_TOLERANCE) \
+					REFERENCE_FIGURES=$(VIEWS_CHECK_DIR)/sdc_$${mode}_constraints.fig \
+					CHECK_FIGURES=$(VIEWS_CHECK_DIR)/cases/$$name/flat.fig \
+					REFERENCE_WRITTEN_SDC=$(VIEWS_CHECK_DIR)/sdc_$${mode}_constraints.sdc \
+					CHECK_WRITTEN_SDC=$(VIEWS_CHECK_DIR)/cases/$$name/flat.sdc \
+					$(OPENROAD_RUN) releases/1.1/flow/checks/views_compare.tcl > $$log 2>&1;; \
+			*) echo "$$name: no check $$check"; exit 1;; \
+		esac \
+		&& { echo "$$name: the check passed a bad view"; exit 1; }; \
+		grep -F "$$expected" $$log || { echo "$$name: no '$$expected' in $$log"; tail -20 $$log; exit 1; }; \
+		echo "$$name: failed as it must"; \
+	done
+
+# PICTURES
+.PHONY: layout_image
+layout_image:
+	$(PNR_PYTHON) releases/1.1/flow/scripts/layout_image.py $(DATABASE) $(IMAGE) --macro fakeregfile_128x64 \
+		$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+			$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
+			$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef))
+
+# FLOORPLAN CHECK
+# The placed design is held to the floorplan and scan targets. Each case under releases/1.1/tests/cases spoils a
+# good database in one way, and the check must fail on it with the given message.
+CHECK_DIR := $(WORK_HOME)/check
+FLOORPLAN_CHECK_ENV = $(PNR_ENV) \
+	CORE_UTILIZATION=0.48 \
+	CORE_ASPECT_RATIO=1.2 \
+	UTILIZATION_TOLERANCE=0.005 \
+	ASPECT_TOLERANCE=0.01 \
+	MIN_CHANNEL=14
+CHECK_CASES := \
+	floorplan_sram_r90:"FAIL: bank 2 orientation R90" \
+	floorplan_pin_moved:"FAIL: 1 ports off their edge din_data[70]" \
+	floorplan_die_grown:"FAIL: die 102.924 x 122.040 um"
+
+.PHONY: floorplan_check floorplan_check_cases
+floorplan_check: $(PLACE_ODB)
+	mkdir -p $(CHECK_DIR)
+	@$(FLOORPLAN_CHECK_ENV) CHECK_ODB=$(PLACE_ODB) $(OPENROAD_RUN) releases/1.1/flow/checks/floorplan_check.tcl \
+		> $(CHECK_DIR)/floorplan_check.log 2>&1; status=$$?; cat $(CHECK_DIR)/floorplan_check.log; exit $$status
+
+floorplan_check_cases: $(PLACE_ODB)
+	mkdir -p $(CHECK_DIR)
+	@for entry in $(CHECK_CASES); do \
+		name=$${entry%%:*}; expected=$${entry#*:}; log=$(CHECK_DIR)/$$name.log; \
+		$(PNR_ENV) GOOD_ODB=$(PLACE_ODB) CHECK_ODB=$(CHECK_DIR)/$$name.odb \
+			$(OPENROAD_RUN) releases/1.1/tests/cases/$$name.tcl > $(CHECK_DIR)/$$name.make.log 2>&1 \
+			|| { cat $(CHECK_DIR)/$$name.make.log; exit 1; }; \
+		if $(FLOORPLAN_CHECK_ENV) CHECK_ODB=$(CHECK_DIR)/$$name.odb $(OPENROAD_RUN) \
+			releases/1.1/flow/checks/floorplan_check.tcl > $$log 2>&1; then \
+			echo "$$name: the check passed a bad database"; exit 1; \
+		fi; \
+		grep -F "$$expected" $$log || { echo "$$name: no '$$expected' in $$log"; tail -20 $$log; exit 1; }; \
+		echo "$$name: failed as it must"; \
+	done
+
+# STAGE GUARDS
+# Each case gives one stage a bad input, either an SDC of its own (releases/1.1/tests/cases/NAME.sdc) or a
+# database that releases/1.1/tests/cases/NAME.tcl spoils from the stage's good input. The stage must stop
+# with the given message.
+GUARD_DIR := $(CHECK_DIR)/guards
+GUARD_CASES := \
+	place_sdc_unmatched:place:"queries in releases/1.1/tests/cases/place_sdc_unmatched.sdc match nothing" \
+	place_unconstrained_output:place:"1 unconstrained endpoints: dout_valid" \
+	place_sram_overlap:place:"1 macro faults: u_tile_buffer.g_bank\\[1\\].u_bank.u_macro overlaps" \
+	pdn_cell_off_rails:pdn:"Check connectivity failed on VDD"
+
+.PHONY: stage_check_cases
+stage_check_cases: $(FLOORPLAN_ODB) $(PDN_ODB)
+	@for entry in $(GUARD_CASES); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; stage=$${rest%%:*}; expected=$${rest#*:}; \
+		work=$(GUARD_DIR)/$$name; rm -rf $$work; mkdir -p $$work; \
+		case $$stage in \
+			pdn) input=FLOORPLAN_ODB; good=$(FLOORPLAN_ODB); \
+				outputs="PDN_ODB=$$work/pdn.odb BUMPS_CSV=$$work/bumps.csv";; \
+			place) input=PDN_ODB; good=$(PDN_ODB); outputs="PLACE_ODB=$$work/place.odb";; \
+			*) echo "$$name: no stage $$stage"; exit 1;; \
+		esac; \
+		overrides="$$input=$$good"; \
+		if [ -f releases/1.1/tests/cases/$$name.sdc ]; then \
+			overrides="$$overrides FUNC_SDC=releases/1.1/tests/cases/$$name.sdc"; \
+		elif [ -f releases/1.1/tests/cases/$$name.tcl ]; then \
+			env $(PNR_ENV) GOOD_ODB=$$good CHECK_ODB=$$work/input.odb $(OPENROAD_RUN) releases/1.1/tests/cases/$$name.tcl \
+				> $$work/case.log 2>&1 || { cat $$work/case.log; exit 1; }; \
+			overrides="$$input=$$work/input.odb"; \
+		else \
+			echo "$$name: no releases/1.1/tests/cases/$$name.sdc or .tcl"; exit 1; \
+		fi; \
+		if env $(PNR_ENV) $$overrides $$outputs $(OPENROAD_RUN) releases/1.1/flow/scripts/$$stage.tcl > $$work/$$stage.log 2>&1; then \
+			echo "$$name: $$stage passed a bad input"; exit 1; \
+		fi; \
+		grep -F "$$expected" $$work/$$stage.log || { echo "$$name: no '$$expected' in $$work/$$stage.log"; tail -20 $$work/$$stage.log; exit 1; }; \
+		echo "$$name: $$stage failed as it must"; \
+	done
