@@ -3,7 +3,7 @@ ERFT-AUT design review
 
 The plan was reviewed before design work, against the specification and the plan alone. The review worked concrete cases through it step by step: descriptor sequences and resets against the data stream, stalls against the pipeline, area and pin counts against the floorplan, and the timing, clock and power budgets across corners. Only faults that could be shown with a failing case were kept. The review also rebuilt the two-pass construction in a script, with the skewed banks, rotations, exit maps and row offsets, and every residue landed in its slot for g = 1, 3, 5, 25, N-1, N+1, 2N-1 and random odd g. All 2^20 settings of the 1, 2, 4, 2, 1 Benes network give the 40,320 lane permutations, which include all 32 affine codes, and the latency table walks to 15 edges.
 
-A second review, of the descriptor, the scratchpad ordering and the crossings between the clocks as they were then, found S1 to S4. A review of the PROGRESS change of release 1.2 read the proposed register against the interface, the plan and aut_regs, and found P1 to P5. Row P0 is the change itself. The plan and ERFT-AUT interface carry every fix below.
+A second review, of the descriptor, the scratchpad ordering and the crossings between the clocks as they were then, found S1 to S4. A review of the PROGRESS change of release 1.2 read the proposed register against the interface, the plan and aut_regs, and found P1 to P5. Row P0 is the change itself. A review of the 1,200 MHz grade read its targets against the plan, the runs of releases 1.1 and 1.2 and the flow, and found G1 to G5. The plan and ERFT-AUT interface carry every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
    * - P2
      - The nearest clk_core leaves to the output stage lie below the output gate, whose enable falls after two stalled cycles. A count clocked there gets no edge for the beat that leaves on the first edge after the stall, so PROGRESS reads one short and carries into the next descriptor.
      - medium
-     - The count is clocked from an ungated clk_core leaf (eco/progress/patch.tcl picks only leaves with no clock gate above them).
+     - The count is clocked from an ungated clk_core leaf (releases/1.1/eco/progress/patch.tcl picks only leaves with no clock gate above them).
      - ``bench run test=stalls`` (nine descriptor ends whose last beat leaves on the first edge after a stall), run on the final netlist by signoff gatesim
    * - P3
      - rst_core_n asserts with no relation to clk_core, so the synchronous clear can reach some bits of the count on one edge and the rest on the next, and a read returns neither the count nor 0 (0x1FFF becomes 0x1FC0).
@@ -129,3 +129,28 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - medium
      - The change alone is synthesized and spliced in by register and port names, and signoff's equiv proves the result equal to the whole changed synthesis.
      - signoff frozen (placement kept) and equiv on release 1.2
+   * - G1
+     - The mainline rtl/, tb/ and model/ move to release 1.2's function while the flow settings, the SDC, the design JSON (with the synthesis clock) and the stage scripts stay shared. Release 1.1 is then synthesized with PROGRESS in it or at 833 ps, or the patches no longer apply, and any edit for the grade changes release 1.1's final DEF (0ad78c...), so release 1.2's ECO starts from another database. Release 1.2's own final DEF has no recorded hash.
+     - high
+     - releases/1.1 holds release 1.1's sources, design JSON, SDC, stage settings and scripts, with release 1.2's ECO, as one set that the grade never edits. The grade has its own design JSON, SDC, settings and build folder. ``make release_check`` rebuilds both releases and checks their final DEFs against releases/final_def.sha256.
+     - ``make release_check`` in a fresh clone: both final DEFs equal to the recorded hashes
+   * - G2
+     - cmd_desc to the queue's ready register used 378 ps of 415 ps at 943 ps with all its cells SLVT, so it fails by about 15 ps at 833 ps (363 ps). Registering the descriptor and checking it a cycle later moves the error event back one edge: a bad descriptor accepted three core edges before a W1C on clk_cfg edge e then sets the flag on e, after the clear, and the error race reads 1 where the interface gives 0.
+     - medium
+     - The check stays in the handshake cycle, so the error event keeps its edge. The checked word is staged and enters the queue a cycle later, so cmd_desc leaves the occupancy path and cmd_valid the slot selects. cmd_ready counts every accepted word, the staged one included, so a rejected word holds a place for one cycle.
+     - the locked bench (``test=errors`` with its error race, ``test=queue``), signoff equiv and rtl on the grade, and the command path's slack at SS in the grade's runs
+   * - G3
+     - The limb bound is 2L + 16,386 with a four-cycle pass-2 restart, so it holds at a latency L of 16 and fails at 17 (16,420). Both networks' middle levels cross about 59 um, and the exit network's first levels also carry the SRAM field's crossing, so a register in each network, or one on the restart chain, breaks the bound.
+     - medium
+     - Levels are re-split between the existing registers first. At most one register is added in all, in one network, and none on the restart chain.
+     - the bench's FIGURE limb_cycles against the locked goal, and the first-beat latency, in every run
+   * - G4
+     - The floorplan check held utilization at floorplan to 48% within 0.5% while the outline is fixed. The band ends about 52 um2 above release 1.1's cells, and one 512-bit register stage adds about 149 um2 (49.5%), so CI fails, and the tempting fix, a larger core, breaks the drop-in.
+     - medium
+     - For the grade, the check holds the outline, each SRAM's origin, the channels and the pin sides, and records utilization as a figure.
+     - the floorplan check and its cases in CI on the grade's placement, and signoff frozen (outline, pins)
+   * - G5
+     - Scaled to the grade's switching power, release 1.2's 1.95% drop on VSS is about 2.21%, which leaves about 5.6 mW. The plan credited the margin's loss to SLVT leakage (0.1 to 0.4 mW at TT), where upsizing during closure is what spends it.
+     - low
+     - Drop is estimated at placement with the grade's activity, and the grid gets more M6 and M7 share over the VSS hot spot beside the SRAM field if the estimate calls for it.
+     - signoff ir on the grade

@@ -10,6 +10,8 @@ Clocks and ports
 
 clk_core runs at 943 ps. clk_cfg runs at 1,886 ps and is divided by two from the source of clk_core outside the block, so every rising edge of clk_cfg falls on a rising edge of clk_core. Lane l of a 512-bit data bus is bits 64l+63 to 64l. All transfers use valid and ready, and a transfer happens on a rising edge where both are high. A valid, once raised, is held with its payload until the transfer.
 
+The 1,200 MHz grade of the block (erft_aut_1200, release 1.3) runs clk_core at 833 ps and clk_cfg at 1,666 ps, with the same relation between the two. It has the same ports, function and registers. Where the grade differs in timing at the ports, the paragraph says so.
+
 .. list-table::
    :header-rows: 1
 
@@ -132,7 +134,7 @@ A descriptor is one 64-bit word on cmd_desc.
      - reserved
      - must be 0
 
-The unit checks a descriptor in the cycle that it is accepted. A descriptor with an even g, a limb count of 0 or a reserved bit set is dropped. It never enters the queue, no row is requested for it, and the matching error flag is set (all that apply). The queue holds four checked descriptors. cmd_ready is low while it is full and while the core is in reset, so a command presented to a full queue waits until a place frees.
+The unit checks a descriptor in the cycle that it is accepted. A descriptor with an even g, a limb count of 0 or a reserved bit set is dropped. It never enters the queue, no row is requested for it, and the matching error flag is set (all that apply). The queue holds four checked descriptors. cmd_ready is low while it is full and while the core is in reset, so a command presented to a full queue waits until a place frees. In the 1,200 MHz grade, an accepted descriptor enters the queue on the edge after its transfer, so STATUS.queue_level and STATUS.busy count it one clk_core cycle later. Until then it holds a place whatever its check found, so a rejected descriptor that takes the last place drops cmd_ready for one cycle. Its error event keeps the transfer edge.
 
 A descriptor starts when it is at the head of the queue, the previous descriptor has issued all its row requests, and the enable (CTRL.enable as the core sees it) is high. A pass-2 descriptor also waits until every output beat of all earlier descriptors has been accepted on dout, because its rows are the ones those beats write. A write of CTRL.enable reaches the core within three clk_core edges. Once started, a descriptor always runs to its last output beat, whatever the enable does. Clearing the enable only stops the next start. A descriptor that reaches the head as software clears the enable either starts or stays queued, and which one is not defined; it never starts in part.
 
@@ -159,7 +161,7 @@ The unit requests a row only when the tile buffer has room for its beat, countin
 
 dout_ready may fall in any cycle. The unit then holds dout_valid, dout_data and dout_addr until the transfer, loses and repeats no beat, and stops requesting rows once the tile buffer is full.
 
-Without gaps on din and without backpressure on dout, one beat enters and one leaves in every cycle across tiles, limbs and descriptors. The exception is the start of a pass-2 descriptor, which waits for the earlier output to drain. The first output beat of a descriptor leaves at most 17 clk_core cycles after its first input beat (15 in this design), counted from the din transfer edge to the dout transfer edge, when the tile buffer holds no earlier tile and dout_ready stays high. With the scratchpad answering at a fixed latency of two cycles, one limb's pass 1 and pass 2 take at most 16,418 cycles from the first input beat of pass 1 to the last output beat of pass 2.
+Without gaps on din and without backpressure on dout, one beat enters and one leaves in every cycle across tiles, limbs and descriptors. The exception is the start of a pass-2 descriptor, which waits for the earlier output to drain. The first output beat of a descriptor leaves at most 17 clk_core cycles after its first input beat (15 in releases 1.0 to 1.2, and at most 16 in the 1,200 MHz grade), counted from the din transfer edge to the dout transfer edge, when the tile buffer holds no earlier tile and dout_ready stays high. With the scratchpad answering at a fixed latency of two cycles, one limb's pass 1 and pass 2 take at most 16,418 cycles from the first input beat of pass 1 to the last output beat of pass 2.
 
 Ordering with the scratchpad
 ----------------------------

@@ -529,14 +529,15 @@ layout_image:
 # The placed design is held to the floorplan and scan targets. Each case under tests/cases spoils a
 # good database in one way, and the check must fail on it with the given message.
 CHECK_DIR := $(WORK_HOME)/check
+# The outline, the SRAM field (each bank's origin, banks 0 to 7) and the pins are release 1.2's.
 FLOORPLAN_CHECK_ENV = $(PNR_ENV) \
-	CORE_UTILIZATION=0.48 \
 	CORE_ASPECT_RATIO=1.2 \
-	UTILIZATION_TOLERANCE=0.005 \
 	ASPECT_TOLERANCE=0.01 \
-	MIN_CHANNEL=14
+	MIN_CHANNEL=14 \
+	SRAM_FIELD="18.306 66.960 42.876 66.960 51.246 66.960 75.816 66.960 18.306 23.760 42.876 23.760 51.246 23.760 75.816 23.760"
 CHECK_CASES := \
 	floorplan_sram_r90:"FAIL: bank 2 orientation R90" \
+	floorplan_sram_shifted:"FAIL: bank 5 at (43.092, 23.760) um" \
 	floorplan_pin_moved:"FAIL: 1 ports off their edge din_data[70]" \
 	floorplan_die_grown:"FAIL: die 102.924 x 122.040 um"
 

@@ -15,26 +15,51 @@ module aut_cmd_queue (
   localparam int unsigned DEPTH = 4;
 
   // DESCRIPTOR CHECK
+  // A word is checked in the cycle that it is accepted, so its error event
+  // keeps the handshake edge, and it enters the queue one cycle later from
+  // the stage registers. This keeps cmd_desc out of the queue's count and
+  // cmd_valid out of the slot selects.
   logic       accept;
   logic [2:0] fault;     // reserved_bits, zero_limbs, even_g
   logic [2:0] rejected;
-  logic       push;
-  logic       pop;
 
   assign accept = cmd_valid & cmd_ready;
   assign fault[0] = ~cmd_desc[0];
   assign fault[1] = cmd_desc[19:17] == 3'd0;
   assign fault[2] = |{cmd_desc[63:56], cmd_desc[23:21]};
   assign rejected = {3{accept}} & fault;
-  assign push = accept & ~|fault;
+
+  // STAGE
+  logic        staged_valid;
+  logic        staged_good;
+  logic [52:0] staged_desc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= accept;
+    end
+    staged_good <= ~|fault;
+    staged_desc <= {cmd_desc[55:24], cmd_desc[20:0]};  // reserved fields are zero once checked
+  end
+
+  logic push;
+  logic pop;
+
+  assign push = staged_valid & staged_good;
   assign pop = head_pop & head_valid;
 
   // OCCUPANCY
+  // cmd_ready counts every accepted word, the staged one included, so a
+  // rejected word holds a place for one cycle only.
   logic       ready_reg;
   logic [2:0] level;
   logic [2:0] level_next;
+  logic [2:0] count_next;
 
   assign level_next = level + {2'b00, push} - {2'b00, pop};
+  assign count_next = level_next + {2'b00, accept};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,7 +67,7 @@ module aut_cmd_queue (
       ready_reg <= 1'b1;
     end else begin
       level <= level_next;
-      ready_reg <= level_next != 3'(DEPTH);
+      ready_reg <= count_next != 3'(DEPTH);
     end
   end
 
@@ -51,15 +76,10 @@ module aut_cmd_queue (
   assign queue_level = level;
 
   // ENTRIES
-  // Entry 0 is the head, and a pop shifts the others down. An accepted word is
-  // written before its check resolves, which keeps cmd_desc out of the slot
-  // selects. A rejected word only fills a free slot and is never counted.
-  logic [52:0] packed_desc;
+  // Entry 0 is the head, and a pop shifts the others down.
   logic [52:0] entry [DEPTH];
   logic [1:0]  write_slot;
 
-  // reserved fields are zero once checked, so they are not stored
-  assign packed_desc = {cmd_desc[55:24], cmd_desc[20:0]};
   assign write_slot = pop ? 2'(level - 3'd1) : 2'(level);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
@@ -75,8 +95,8 @@ module aut_cmd_queue (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stored <= '0;
-      end else if (accept && write_slot == 2'(i)) begin
-        stored <= packed_desc;
+      end else if (push && write_slot == 2'(i)) begin
+        stored <= staged_desc;
       end else if (pop) begin
         stored <= above;
       end

@@ -27,3 +27,4 @@ erft_aut-progress,setup_slack_ns,0.020527
 erft_aut-progress,synth_cells,25440
 erft_aut-progress,timed_endpoints,23105
 erft_aut-progress,wire_length_um,214778
+erft_aut_1200,bench_limb_cycles,16416

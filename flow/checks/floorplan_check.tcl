@@ -46,6 +46,7 @@ proc scan_sinks {net} {
 }
 
 # UTILIZATION AT FLOORPLAN
+# The outline is fixed, so utilization is a figure and not a target.
 set floorplan [odb::read_db [odb::dbDatabase_create] $::env(FLOORPLAN_ODB)]
 if {$floorplan == "NULL"} {
   error "cannot read $::env(FLOORPLAN_ODB)"
@@ -57,9 +58,7 @@ foreach inst [$floorplan_block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set core [$floorplan_block getCoreArea]
-set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
-verdict [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= $::env(UTILIZATION_TOLERANCE)}] \
-  [format "utilization at floorplan %.2f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $::env(CORE_UTILIZATION)}]]
+puts [format "figure: utilization at floorplan %.2f%%" [expr {100 * $used / ([$core dx] * double([$core dy]))}]]
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -90,6 +89,10 @@ foreach sram $srams {
   set bank [bank_index $sram]
   set box [$sram getBBox]
   dict set boxes $bank $box
+  set wanted_location [lmap value [lrange $::env(SRAM_FIELD) [expr {2 * $bank}] [expr {2 * $bank + 1}]] {to_dbu $value}]
+  verdict [expr {[$sram getLocation] == $wanted_location}] \
+    [format "bank %d at (%.3f, %.3f) um (fixed %s)" $bank {*}[lmap value [$sram getLocation] {to_um $value}] \
+    [lrange $::env(SRAM_FIELD) [expr {2 * $bank}] [expr {2 * $bank + 1}]]]
   set orient [$sram getOrient]
   set wanted [expr {$bank % 2 == 0 ? "MY" : "R0"}]
   verdict [expr {$orient == $wanted}] "bank $bank orientation $orient (wanted $wanted)"

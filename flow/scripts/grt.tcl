@@ -40,6 +40,10 @@ puts "antenna violations: $violations"
 # moves cells and reroutes their nets, so up to three rounds are run. The first round always
 # repairs slew too, with a margin, since the route-bit nets of about 128 select pins each passed
 # the library's 320 ps after extraction while the global-route estimate kept them below it.
+# The port budgets count from a register near the mean clock arrival, which the SDC picks as it
+# is read. It was read before any wire was estimated, so it is read again on the routes.
+estimate_parasitics -global_routing
+read_sdc_checked $::env(FUNC_SDC)
 estimate_parasitics -global_routing
 timing_report
 set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE_CELLS) SDF*]
