@@ -92,6 +92,25 @@ retime_release: platform
 		cat $(RETIME_DIR)/classes_$$corner.txt; \
 	done
 
+# CLOCK FIGURES
+# Insertion delay and skew of both clocks and the least SRAM clock lead on a routed layout, one
+# corner a session. Release 1.2's figures come from CLOCK_ODB=$(RELEASE_FINAL)/final.odb with
+# CLOCK_SDC=releases/1.1/constraints/erft_aut_func.sdc.
+CLOCK_ODB ?= $(FINAL_ODB)
+CLOCK_SDC ?= constraints/erft_aut_func.sdc
+CLOCK_DIR ?= $(WORK_HOME)/clock
+
+.PHONY: clock_figures
+clock_figures: platform
+	mkdir -p $(CLOCK_DIR)
+	@for corner in SS TT FF; do \
+		$(PNR_ENV) FUNC_SDC=$(CLOCK_SDC) CLOCK_CORNER=$$corner \
+			CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(basename $(CLOCK_ODB)).spef CLOCK_TABLE=$(CLOCK_DIR)/clock_$$corner.txt \
+			$(OPENROAD_RUN) tools/clock_figures.tcl > $(CLOCK_DIR)/clock_$$corner.log 2>&1 \
+			|| { tail -20 $(CLOCK_DIR)/clock_$$corner.log; exit 1; }; \
+		cat $(CLOCK_DIR)/clock_$$corner.txt; \
+	done
+
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 CI_CORES ?= 8
@@ -132,7 +151,8 @@ SIGNOFF_STEPS := signoff_run checks checks_cases floorplan_check_cases
 .PHONY: all signoff views
 all: signoff views release_check
 
-signoff: $(FINAL_GDS)
+# The frozen check's start is release 1.2's final database.
+signoff: $(FINAL_GDS) release_defs
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \

@@ -46,10 +46,14 @@ set out [open $::env(RETIME_TABLE) w]
 foreach {side label} {max setup min hold} {
   if {$label eq "setup" && $corner eq "FF"} continue
   set counts [dict create]
+  set groups_count [dict create]
   set worst [dict create]
   set example [dict create]
-  set paths [find_timing_paths -scenes $corner -path_delay $side -slack_max 0 -group_path_count 1000000 \
+  # Endpoints up to the window's slack are read, so that a passing class still shows its worst.
+  set window [dict get {setup 200 hold 50} $label]
+  set paths [find_timing_paths -scenes $corner -path_delay $side -slack_max $window -group_path_count 1000000 \
     -endpoint_path_count 1]
+  set failing_paths [lsearch -all -inline -not [lmap path $paths {expr {[get_property $path slack] < 0 ? $path : ""}}] {}]
   foreach path $paths {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
@@ -63,7 +67,7 @@ foreach {side label} {max setup min hold} {
         break
       }
     }
-    dict incr counts $found
+    dict incr counts $found [expr {$slack < 0}]
     if {![dict exists $worst $found] || $slack < [dict get $worst $found]} {
       dict set worst $found $slack
       dict set example $found "$start_name to $end_name"
@@ -74,14 +78,41 @@ foreach {side label} {max setup min hold} {
       set line [format "%s %s %-18s %5d failing, worst %7.1f ps, %s" $label $corner $class \
         [dict get $counts $class] [dict get $worst $class] [dict get $example $class]]
     } else {
-      set line [format "%s %s %-18s %5d failing" $label $corner $class 0]
+      set line [format "%s %s %-18s %5d failing, worst above %d ps" $label $corner $class 0 $window]
     }
     puts $line
     puts $out $line
   }
-  set total [format "%s %s all                %5d failing" $label $corner [llength $paths]]
+  set total [format "%s %s all                %5d failing" $label $corner [llength $failing_paths]]
   puts $total
   puts $out $total
+
+  # The same endpoints by start and end register, without bit indices
+  set groups [dict create]
+  foreach path $failing_paths {
+    set key [lmap point [list [get_property $path startpoint] [get_property $path endpoint]] {
+      regsub {\$.*$} [regsub -all {\[[0-9]+\]} [get_full_name $point] {[]}] {}
+    }]
+    set slack [get_property $path slack]
+    dict incr groups_count $key
+    if {![dict exists $groups $key] || $slack < [dict get $groups $key]} {
+      dict set groups $key $slack
+    }
+  }
+  foreach key [lsort [dict keys $groups]] {
+    set line [format "%s %s   %s to %s: %d failing, worst %.1f ps" $label $corner {*}$key \
+      [dict get $groups_count $key] [dict get $groups $key]]
+    puts $out $line
+  }
+}
+
+# Endpoints below each setup slack at SS
+if {$corner eq "SS"} {
+  foreach limit {-25 0 25 50 100} {
+    set count [llength [find_timing_paths -scenes $corner -path_delay max -slack_max $limit \
+      -group_path_count 1000000 -endpoint_path_count 1]]
+    puts $out [format "setup %s endpoints below %d ps: %d" $corner $limit $count]
+  }
 }
 
 # The worst path of each group in full

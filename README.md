@@ -108,31 +108,32 @@ The core's height is 1.1991 times its width. The utilization measured on it is 4
 
 | Target | What it does |
 |---|---|
-| `make` | `signoff` and `views` |
-| `make signoff` | release 1.1's block to GDS, the PROGRESS ECO on its final database, `signoff run signoff/erft_aut_progress.toml --record` with every check, and the own checks on release 1.2's final layout with their bad-input cases; fails on SIGNOFF FAIL or ERROR or on any own check |
-| `make views` | release 1.2's abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF (each corner in its own session, with an early view), the SPEF and plain SDC of both modes, in build/progress/erft_aut/views; then reads every view back and runs the bad-view cases |
-| `make signoff_base`, `views_base` | the same for release 1.1, with signoff/erft_aut.toml and build/erft_aut |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `gds` | one stage of release 1.1 and those before it; a stage runs again only when the checksums of its inputs or its settings change |
-| `make progress_source`, `progress_synth`, `progress_gds` | release 1.2's patched copy, its syntheses (the whole changed RTL and the change alone), and the ECO through the GDS in build/progress |
-| `make checks` | scan shift through every chain, scan-input timing in func and shift, four-state reset, GDS layers, SLVT share, the floorplan check and the router's DRC check, on `CHECKS_ODB` (the placed design by default) |
+| `make` | `signoff`, `views` and `release_check` |
+| `make signoff` | the grade's block to GDS, `signoff run signoff/erft_aut_1200.toml --record` with every check, and the own checks on its final layout with their bad-input cases; fails on SIGNOFF FAIL or ERROR or on any own check. Its frozen check reads release 1.2's final database, which `release_check` builds |
+| `make views` | the grade's abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF (each corner in its own session, with an early view), the SPEF and plain SDC of both modes, in build/erft_aut_1200/views; then reads every view back and runs the bad-view cases |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `gds` | one stage of the grade and those before it; a stage runs again only when the checksums of its inputs or its settings change |
+| `make release_check` | rebuilds releases 1.1 and 1.2 from releases/1.1 and checks their final DEFs against releases/final_def.sha256, after a changed list has been seen to fail |
+| `make release_signoff`, `release_views` | release 1.2's sign-off and views, as release 1.2 built them (`make -f releases/1.1/Makefile signoff_base` and `views_base` serve release 1.1) |
+| `make retime_release` | release 1.2's final layout timed under the grade's constraints at SS and FF, with the failing endpoints counted by class of path |
+| `make checks` | scan shift through every chain, scan-input timing in func and shift, four-state reset, GDS layers, SLVT share, the floorplan check and the router's DRC check, on `CHECKS_ODB` (the grade's placed design by default) |
 | `make ci` | the test command below |
 
-From a clean checkout, `make` took 129 minutes in run 018: 28 to release 1.1's routed DEF, 27 for its ECO and final stages with the PROGRESS syntheses and splice, 21 for the PROGRESS ECO stage with three route attempts, its final stage and the GDS, 16 for the whole signoff run, 23 for the own checks and their cases, and 14 for the views. Release 1.1's `make` took about 95 minutes (runs 015 and 016): 26 to the routed DEF, 26 for the ECO stage with four route attempts, 4 for the final stage and the GDS, 10 for the whole signoff run, 16 for the own checks and 14 for the views. `build/` may be a link to a cache folder; a stage whose inputs are unchanged is not run again.
+`build/` may be a link to a cache folder; a stage whose inputs are unchanged is not run again. From a clean checkout, release 1.2's `make` took 129 minutes in run 018.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog of release 1.1, one module per file; rtl/models/ holds the SRAM macro's behavioural model |
-| tb/ | self-checking top-level testbench and scratchpad model of release 1.1 |
+| rtl/ | SystemVerilog of the grade, with release 1.2's function, one module per file; rtl/models/ holds the SRAM macro's behavioural model |
+| tb/ | self-checking top-level testbench and scratchpad model (release 1.2's bench, locked) |
 | model/ | reference model of both passes, self-checked against the direct map |
-| eco/progress/ | release 1.2: the RTL and bench patches, the change alone as a patch module, and the splice script |
-| constraints/ | SDC for the func and shift modes |
-| flow/ | platform setup, ORFS synthesis settings, own Tcl stages (floorplan to ECO, final, views), release 1.2's ECO rules and the project's own checks |
-| signoff/ | sign-off configurations of both releases, locked limits, pending items |
+| constraints/ | the grade's SDC for the func and shift modes |
+| flow/ | the grade's platform setup, ORFS synthesis settings, own Tcl stages (floorplan to ECO, final, views) and the project's own checks |
+| releases/1.1/ | release 1.1's sources, bench, model, design JSON, SDC, stage settings, scripts and checks, with release 1.2's ECO (releases/1.1/eco/progress), as they built both releases; never edited for the grade. releases/final_def.sha256 holds their final DEFs' hashes |
+| signoff/ | sign-off configurations of releases 1.1 and 1.2 and of the grade, locked limits, pending items |
 | doc/ | plan, interface, integration notes, design review |
 | runs/ | run table, run records, report excerpts and pictures |
-| tools/ | generator of the Benes route table, and the map of the windows that signoff's drc drew |
+| tools/ | generator of the Benes route table, the map of the windows that signoff's drc drew, and the re-timing of release 1.2 by class of path |
 | tests/cases/ | bad inputs for the project's own checks |
 
 ## Tools
@@ -145,4 +146,4 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 make ci
 ```
 
-This runs the reference model's self-check and `signoff run --only lock,design,bench,coverage,mutants` for release 1.1 (signoff/erft_aut.toml) and for release 1.2's patched copy (signoff/erft_aut_progress.toml), the flow through placement with the floorplan check, the stage guards' bad-input cases, the project's own checks (scan shift, four-state reset, SLVT share and figures) and the bad-input cases of every own check, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it. It took 15 minutes on this machine at commit fc1e2a7, from a clean clone with an empty HOME. The clock-path slew script that the specification asks for when the SDC sets a clock-path transition is not written, since neither SDC sets one.
+This runs, for releases 1.1 and 1.2, the reference model's self-check and `signoff run --only lock,design,bench,coverage,mutants` (signoff/erft_aut.toml and signoff/erft_aut_progress.toml, from releases/1.1). For the grade it runs the same function checks (signoff/erft_aut_1200.toml), the flow through placement with the floorplan check and its cases, the stage guards' bad-input cases, the project's own checks (scan shift, four-state reset, SLVT share and figures) and the bad-input cases of every own check, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it. The clock-path slew script that the specification asks for when the SDC sets a clock-path transition is not written, since neither SDC sets one.
