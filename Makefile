@@ -62,12 +62,12 @@ release_check: release_defs release_check_cases
 
 # A list whose first hash is changed in one digit must fail.
 release_check_cases:
-	mkdir -p $(BUILD)/checks/cases
-	sed '1s/^\(.\)/\1\1/; 1s/^\(.\).\(.\{63\}\)/\1\2/' $(RELEASE_HASHES) > $(BUILD)/checks/cases/final_def_changed.sha256
-	! cmp -s $(RELEASE_HASHES) $(BUILD)/checks/cases/final_def_changed.sha256
-	@if sha256sum --check --strict $(BUILD)/checks/cases/final_def_changed.sha256 > $(BUILD)/checks/cases/final_def_changed.log 2>&1; \
+	mkdir -p $(BUILD)/release_check
+	sed '1{s/^0/1/;t;s/^./0/}' $(RELEASE_HASHES) > $(BUILD)/release_check/final_def_changed.sha256
+	! cmp -s $(RELEASE_HASHES) $(BUILD)/release_check/final_def_changed.sha256
+	@if sha256sum --check --strict $(BUILD)/release_check/final_def_changed.sha256 > $(BUILD)/release_check/final_def_changed.log 2>&1; \
 		then echo "final_def_changed: the check passed a bad list"; exit 1; fi
-	grep -F ': FAILED' $(BUILD)/checks/cases/final_def_changed.log
+	grep -F ': FAILED' $(BUILD)/release_check/final_def_changed.log
 	@echo "final_def_changed: failed as it must"
 
 release_signoff:

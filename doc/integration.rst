@@ -1,15 +1,15 @@
 ERFT-AUT integration notes
 ==========================
 
-ERFT-AUT is handed to the cluster as one routed flat block, ``erft_aut``, on the seven-metal stack. The accelerator has eight copies, one per compute cluster. Its ports, descriptor, registers and the rules at its ports are specified in ERFT-AUT interface, and its floorplan, grid and budgets in ERFT-AUT plan. These notes collect what the chip and the cluster must provide around the block.
+ERFT-AUT is handed to the cluster as one routed flat block, ``erft_aut``, on the seven-metal stack. The accelerator has eight copies, one per compute cluster. Release 1.3 adds a faster grade of the block for clusters of the 1,200 MHz bin, with the same top module, ports, pins, outline and function, built in build/erft_aut_1200. These notes give the grade's figures where they differ. Its ports, descriptor, registers and the rules at its ports are specified in ERFT-AUT interface, and its floorplan, grid and budgets in ERFT-AUT plan. These notes collect what the chip and the cluster must provide around the block.
 
 Clocks
 ------
 
 The block takes two clocks, both at ports on the north edge.
 
-- clk_core runs at 943 ps.
-- clk_cfg runs at 1,886 ps. It is divided by two from clk_core's source outside the block, and each of its rising edges falls on a rising edge of clk_core. The two clocks are timed together, so a free-running or independently generated clk_cfg is not allowed.
+- clk_core runs at 943 ps (833 ps in the 1,200 MHz grade).
+- clk_cfg runs at 1,886 ps (1,666 ps in the grade). It is divided by two from clk_core's source outside the block, and each of its rising edges falls on a rising edge of clk_core. The two clocks are timed together, so a free-running or independently generated clk_cfg is not allowed.
 - At the block's pins, clk_cfg may arrive 0 to 30 ps after clk_core, and never before it. The SDC models this window as source latency on clk_cfg (early 0 ps, late 30 ps). A divider that adds more delay needs the window, and with it the block's timing, to be redone.
 - The AXI4-Lite ports are timed against clk_cfg at the boundary, so the AXI4-Lite master in the cluster must run on clk_cfg or on its phase of clk_core.
 - In scan shift the tester drives both clock ports at 100 MHz in phase.
@@ -19,7 +19,7 @@ Inside the block the clk_cfg tree is balanced to the insertion delay of the clk_
 Port timing
 -----------
 
-Each interface's outside delay in ERFT-AUT plan (Timing budgets) is what the cluster may spend on that port, in both directions, counted from the mean clock arrival at the block's registers. With minimum delays of 0, the block meets hold with nothing added outside. The SDC assumes a BUFx2 driver on each input and a 4 fF load on each output. The cluster should register its side of the data and command ports close to the block, since din, dout and cmd leave only about half a core period outside.
+Each interface's outside delay in ERFT-AUT plan (Timing budgets) is what the cluster may spend on that port, in both directions, counted from the mean clock arrival at the block's registers. In the 1,200 MHz grade the outside delays are 354 ps (din), 442 ps (cmd), 376 ps (dout) and 751 ps (AXI4-Lite), the same share of the shorter period. With minimum delays of 0, the block meets hold with nothing added outside. The SDC assumes a BUFx2 driver on each input and a 4 fF load on each output. The cluster should register its side of the data and command ports close to the block, since din, dout and cmd leave only about half a core period outside.
 
 Resets
 ------
@@ -43,7 +43,7 @@ The drain rule costs a gap of about the pipeline latency plus one scratchpad rou
 Power
 -----
 
-The block has one supply pair, VDD and VSS. The plan estimates about 43 mW at TT (ERFT-AUT plan, Power), of which the SRAMs' part rests on the specification's 2 mW each, because the SRAM model has no real power data.
+The block has one supply pair, VDD and VSS. The plan estimates about 43 mW at TT (ERFT-AUT plan, Power), of which the SRAMs' part rests on the specification's 2 mW each, because the SRAM model has no real power data. The 1,200 MHz grade counts 2.27 mW for each SRAM.
 
 The chip's bumps land directly on the block's M7 straps. The block's grid assumes:
 
@@ -66,13 +66,13 @@ scan_en and scan_mode must be held at 0 in functional operation. The eight chain
 Views
 -----
 
-Release 1.2 is handed over from build/progress/erft_aut, which holds the same files as the table below, written by ``make views``. Its ports, pins and outline are release 1.1's, which signoff's frozen check holds, so a cluster floorplan for release 1.1 takes it unchanged. Release 1.1's views stay in build/erft_aut (``make views_base``).
+The 1,200 MHz grade is handed over from build/erft_aut_1200, written by ``make views``. Release 1.2 is handed over from build/progress/erft_aut (``make release_views``) and release 1.1 from build/erft_aut (``make -f releases/1.1/Makefile views_base``), each with the same files as the table below. The grade's and release 1.2's ports, pins and outline are release 1.1's, which signoff's frozen checks hold, so a cluster floorplan for release 1.1 takes any of them unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File in build/erft_aut
+     - File in the release's build folder
      - Contents
    * - GDS
      - final/final.gds

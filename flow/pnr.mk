@@ -162,6 +162,27 @@ $(PLACE_ODB): $(STAMP_DIR)/place
 	$(call run_stage,place,$(OPENROAD_RUN),^(scan flops|chain|Design area|placed cells|worst slack|tns))
 	$(MAKE) --no-print-directory layout_image DATABASE=$@ IMAGE=$(@D)/place.png
 
+# IR DROP ESTIMATE
+# A static estimate at TT on the placed database, for planning. Current enters at the grid
+# stage's bumps, and each SRAM draws IR_SRAM_MW, since its Liberty has no power. The placed
+# database has no clock tree yet, so the figures read low against sign-off's.
+IR_DIR := $(WORK_HOME)/ir
+IR_SETTINGS = \
+	IR_SRAM_MW=2.27 \
+	IR_BUMPS_CSV=$(WORK_HOME)/pdn/bumps.csv \
+	IR_REPORT=$(IR_DIR)/ir_estimate.rpt
+
+# It builds nothing, so that it can run at another thread count.
+IR_ODB ?= $(PLACE_ODB)
+
+.PHONY: ir_estimate
+ir_estimate:
+	mkdir -p $(IR_DIR)
+	@$(PNR_ENV) $(IR_SETTINGS) IR_ODB=$(IR_ODB) $(OPENROAD_RUN) flow/scripts/ir_estimate.tcl \
+		> $(IR_DIR)/ir_estimate.log 2>&1 || { tail -40 $(IR_DIR)/ir_estimate.log; exit 1; }
+	grep '^ir ' $(IR_DIR)/ir_estimate.log
+	cat $(IR_DIR)/ir_estimate.rpt
+
 # CLOCK TREE
 # A delay buffer adds about 28 ps at the slow corner. The SRAM clocks lead by 105 ps at the slow
 # corner so that at least 50 ps remain at the fast one.

@@ -215,3 +215,25 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 29,437
      - 4,150.3
      - 018-release-1.2-make.rst
+   * - 019
+     - ce62c4d (working tree)
+     - the 1,200 MHz grade: release 1.2 re-timed at 833 ps; the grade from RTL to GDS, sign-off (ir fails on VSS), own checks and views
+     - +7.8
+     - 0
+     - +15.3 SS, +2.7 FF
+     - 0
+     - drc pass, routing check tool row; ir 2.77% on VSS
+     - 29,616
+     - 4,181.8
+     - 019-grade-first-build.rst
+   * - 020
+     - 051cff8 (fresh clone)
+     - releases 1.1 and 1.2 rebuilt from releases/1.1; both final DEFs equal the recorded hashes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 020-releases-from-frozen-set.rst

@@ -7,7 +7,7 @@ ifndef PNR_VT
 endif
 CHECKS_ODB ?= $(PLACE_ODB)
 CHECKS_GDS ?= $(WORK_HOME)/final/final.gds
-CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_DIR ?= $(WORK_HOME)/checks
 CHECKS_DESIGN ?= design.json
 CHECKS_STAGE = $(CHECKS_DIR)/$(basename $(notdir $(CHECKS_ODB)))
 CHECKS_TIMEOUT := timeout 3600

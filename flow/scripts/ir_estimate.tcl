@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] pnr_util.tcl]
 source [file join [file dirname [info script]] routed_timing.tcl]
 set_thread_count $::env(NUM_CORES)
 
-# The box of a supply net's strap on a layer that holds a point, in dbu
+# Strap under a point, in dbu
 proc strap_at {net layer x y} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -17,8 +17,6 @@ proc strap_at {net layer x y} {
 
 read_db $::env(IR_ODB)
 set block [ord::get_db_block]
-set report_dir [file dirname $::env(IR_REPORT)]
-file mkdir $report_dir
 
 # TIMING AT TT
 # PSM takes the wire and via resistances of the platform's RC settings, since the technology LEF
@@ -35,17 +33,15 @@ if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) != ""} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
-set period [get_property [get_clocks clk_core] period]
 
 # ACTIVITY
-# Every net but the clocks toggles 0.15 times per clk_core cycle at a duty of 0.5, and the clocks
-# toggle at their SDC period, so the power follows the period. At 943 ps this gives release 1.2's
-# final layout 21.7 mW of logic, as sign-off measured over its workload. OpenSTA's own propagation
-# from the inputs gave 42.5 mW there, on the XOR trees.
-# A global activity passes every gated clock ungated, as the workload runs most of them, and also
-# toggles the nets that the case analysis or a tie cell holds, about 0.5 mW at 0.15. It is set
-# before any power is computed, since OpenSTA keeps gated-clock activities that it has propagated
-# once over a later -global.
+# Every net but the clocks toggles 0.15 times per clk_core cycle, and the clocks at their SDC
+# period, so the power follows the period. That gives release 1.2's final layout at 943 ps the
+# 21.7 mW of logic that sign-off measured over its workload; OpenSTA's propagation from the inputs
+# gave 42.5 mW on the XOR trees. A global activity runs every gated clock ungated, as the workload
+# runs most of them, and toggles the nets held by case analysis or tie cells too, about 0.5 mW.
+# It must come before any power is computed: OpenSTA keeps gated-clock activities that it has
+# once propagated over a later -global.
 set activity 0.15
 set_power_activity -global -activity $activity -duty 0.5
 
@@ -60,9 +56,9 @@ foreach inst $srams {
 }
 
 # LOGIC POWER
-# design_power gives the total and then the sequential, combinational, clock, macro and pad groups,
-# four figures each. The macro group, the switching of the nets that the SRAMs drive, is left out,
-# since PSM takes the fixed power in its place.
+# design_power lists the total and then the sequential, combinational, clock, macro and pad
+# groups, four figures each. The macro group, the nets that the SRAMs drive, is left out, since
+# PSM takes the fixed power in its place.
 report_power
 set groups [sta::design_power [sta::cmd_scene]]
 set logic_mw [expr {([lindex $groups 3] - [lindex $groups 19]) * 1e3}]
@@ -70,14 +66,14 @@ set sram_mw [expr {[llength $srams] * $::env(IR_SRAM_MW)}]
 
 # VOLTAGE SOURCES
 # Current enters each net only under its bumps. The grid stage's bumps.csv lists every top-layer
-# strap under a bump pad, and the sources stand along each strap at most 1 um apart. IR_SOURCES
-# takes the points of a sign-off power file instead, lines of sources.NET = [[layer, x, y], ...].
-# Each source is a square as wide as the strap under it.
+# strap under a bump pad, and sources stand along each strap at most 1 um apart. IR_SOURCES takes
+# the points of a sign-off power file instead. Each source is a square as wide as its strap.
 if {[info exists ::env(IR_BUMPS_CSV)] == [info exists ::env(IR_SOURCES)]} {
   error "give either IR_BUMPS_CSV or IR_SOURCES"
 }
 set points {}
 if {[info exists ::env(IR_BUMPS_CSV)]} {
+  # Points along the bump straps
   set sources_file $::env(IR_BUMPS_CSV)
   set table [open $sources_file]
   gets $table
@@ -97,6 +93,7 @@ if {[info exists ::env(IR_BUMPS_CSV)]} {
   }
   close $table
 } else {
+  # Lines of sources.NET = [[layer, x, y], ...]
   set sources_file $::env(IR_SOURCES)
   set table [open $sources_file]
   foreach line [split [read $table] \n] {
@@ -108,18 +105,23 @@ if {[info exists ::env(IR_BUMPS_CSV)]} {
   close $table
 }
 
+# Supply nets
 set supply 0.7
 set supply_nets [lmap net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   set net
 }]
-set vsrc_files [dict create]
+
+# Source files beside the report
+set report_dir [file dirname $::env(IR_REPORT)]
+file mkdir $report_dir
+set source_files [dict create]
 set source_counts [dict create]
 foreach net $supply_nets {
   set net_name [$net getName]
   set voltage [expr {[$net getSigType] == "POWER" ? $supply : 0.0}]
-  set vsrc [file join $report_dir $net_name.vsrc]
-  set table [open $vsrc w]
+  set source_file [file join $report_dir $net_name.vsrc]
+  set table [open $source_file w]
   set count 0
   foreach point $points {
     lassign $point point_net layer x y
@@ -127,21 +129,19 @@ foreach net $supply_nets {
     if {$layer != $::env(TOP_LAYER)} {
       error "source of $net_name on $layer, where PSM feeds only the top layer $::env(TOP_LAYER)"
     }
-    lassign [strap_at $net $layer [to_dbu $x] [to_dbu $y]] sx0 sy0 sx1 sy1
-    puts $table [format "%.3f,%.3f,%.3f,%g" $x $y [to_um [expr {min($sx1 - $sx0, $sy1 - $sy0)}]] $voltage]
+    lassign [strap_at $net $layer [to_dbu $x] [to_dbu $y]] left bottom right top
+    puts $table [format "%.3f,%.3f,%.3f,%g" $x $y [to_um [expr {min($right - $left, $top - $bottom)}]] $voltage]
     incr count
   }
   close $table
   if {$count == 0} {
     error "no sources for $net_name in $sources_file"
   }
-  dict set vsrc_files $net_name $vsrc
+  dict set source_files $net_name $source_file
   dict set source_counts $net_name $count
 }
 
 # STATIC IR DROP
-# The worst place is the instance pin with the worst voltage in PSM's voltage file. Every PSM
-# warning goes into the report, PSM-0021 among them.
 set results {}
 set warnings {}
 foreach net $supply_nets {
@@ -151,7 +151,7 @@ foreach net $supply_nets {
   set_pdnsim_net_voltage -net $net_name -voltage $voltage
   utl::teeStringBegin
   set status [catch {
-    analyze_power_grid -net $net_name -vsrc [dict get $vsrc_files $net_name] -voltage_file $voltage_file
+    analyze_power_grid -net $net_name -vsrc [dict get $source_files $net_name] -voltage_file $voltage_file
   } message]
   set log [utl::teeStringEnd]
   if {$status} {
@@ -161,8 +161,11 @@ foreach net $supply_nets {
       || ![regexp {Worstcase IR drop\s*:\s*(\S+) V} $log -> drop]} {
     error "no IR report for $net_name"
   }
+
+  # PSM warnings, PSM-0021 among them
   lappend warnings {*}[lsearch -all -inline -regexp [split $log \n] {WARNING PSM|PSM-0021}]
 
+  # Worst instance pin
   set worst ""
   set table [open $voltage_file]
   gets $table
@@ -184,16 +187,17 @@ foreach net $supply_nets {
 }
 
 # REPORT
+set core_clock [get_clocks clk_core]
 set table [open $::env(IR_REPORT) w]
 puts $table "Static IR drop estimate at TT, for planning"
 puts $table "database     $::env(IR_ODB)"
 puts $table "parasitics   $parasitics"
-puts $table [format "clock        clk_core %.0f ps, %s, from %s" $period \
-  [expr {[get_property [get_clocks clk_core] is_propagated] ? "propagated" : "ideal"}] $::env(FUNC_SDC)]
+puts $table [format "clock        clk_core %.0f ps, %s, from %s" [get_property $core_clock period] \
+  [expr {[get_property $core_clock is_propagated] ? "propagated" : "ideal"}] $::env(FUNC_SDC)]
 puts $table [format "activity     %.2f per clk_core cycle on every net but the clocks, duty 0.5" $activity]
 puts $table [format "sources      %s from %s" [join [lmap {name count} $source_counts {list $name $count}] ", "] \
   $sources_file]
-puts $table [format "power        %.2f mW: logic %.2f mW, %d SRAMs at %.2f mW %.2f mW (PSM total %.2f mW)" \
+puts $table [format "power        %.2f mW: logic %.2f mW, %d SRAMs at %.2f mW, %.2f mW (PSM total %.2f mW)" \
   [expr {$logic_mw + $sram_mw}] $logic_mw [llength $srams] $::env(IR_SRAM_MW) $sram_mw [lindex $results 0 end]]
 puts $table ""
 puts $table [format "%-4s %8s %7s %10s %10s  %s" net drop_mV drop_% worst_x_um worst_y_um worst_instance]
@@ -206,4 +210,6 @@ if {[llength $warnings] > 0} {
   puts $table [join $warnings \n]
 }
 close $table
+
+# Summary for the log
 puts [format "ir power: %.2f mW, logic %.2f mW, SRAMs %.2f mW" [expr {$logic_mw + $sram_mw}] $logic_mw $sram_mw]

@@ -93,7 +93,9 @@ Open, in release 1.2 too:
 
 ## Outline and RTL freeze
 
-RTL freeze is declared at commit 01fbe18, the last change to rtl/ and tools/. rtl/ has not changed since. A later RTL change needs a reason from a report, a review row or a failing test, and CI runs coverage on every change. Release 1.2 changes the RTL after freeze for one reason: the cluster's driver polls each unit to tell a slow job from a stalled one, and DONE moves only once in 8,192 beats or more (review row P0). The change is eco/progress/rtl.patch, from commit e8c58d2, applied to a copy, so that rtl/ keeps building release 1.1's database.
+RTL freeze is declared at commit 01fbe18, the last change to rtl/ and tools/. rtl/ has not changed since. A later RTL change needs a reason from a report, a review row or a failing test, and CI runs coverage on every change. Release 1.2 changes the RTL after freeze for one reason: the cluster's driver polls each unit to tell a slow job from a stalled one, and DONE moves only once in 8,192 beats or more (review row P0). The change is releases/1.1/eco/progress/rtl.patch, from commit e8c58d2, applied to a copy of release 1.1's sources.
+
+The grade's rtl/ starts from release 1.2's function (the patch folded in, commit 051cff8) and has one change of its own, in aut_cmd_queue (commit 2cac729, review row G2). Its report is runs/excerpts/019_retime.txt: on release 1.2's layout under the grade's clocks, cmd_desc and cmd_valid to the queue fail setup at SS on 88 endpoints, by up to 20.7 ps, on a path that was already all SLVT at 943 ps. The check stays on the handshake edge and the checked word enters the queue on the next edge. The locked bench passes with it (runs/019), and signoff's equiv and rtl judge the grade's layout against its own synthesis and RTL in the grade's sign-off run.
 
 The outline was sized for 48% starting utilization (cells, taps and the eight SRAMs over the core) at an aspect of 1.2 (doc/plan.rst, Size), and is now fixed as numbers in flow/pnr.mk, which the floorplan check holds:
 
