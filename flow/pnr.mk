@@ -130,6 +130,7 @@ $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan
 # POWER GRID
 # Bumps of each rail stand on a 40 um lattice, VSS 20 um from VDD in x and y, under 10 um pads.
 PDN_SETTINGS = \
+	SRAM_GRID_HALO_BOTTOM=0.27 \
 	BUMP_PITCH=40 \
 	BUMP_RAIL_SHIFT=20 \
 	BUMP_PAD=10 \

@@ -44,9 +44,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # that has its own, and the buses that cross the field need the M6 tracks.
 # Its halo (left, bottom, right, top) is the placement halo, so that every row next to the field
 # keeps the core grid's via stacks. A halo of 1.08 um above and below left the last row under
-# the field without any, and its rail dropped 23 mV (run 007).
+# the field without any, and its rail dropped 23 mV (run 007). Below the SRAMs it is one row
+# less than the placement halo, since at 0.54 um the rail at the halo's edge still had no stack,
+# and the clock buffers that cluster under the south row dropped 19.4 mV on VSS at 833 ps (run 019).
 define_pdn_grid -name sram -macro -cells $::env(SRAM_MASTER) -voltage_domains CORE \
-  -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
+  -halo [list $::env(MACRO_HALO_X) $::env(SRAM_GRID_HALO_BOTTOM) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
