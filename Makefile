@@ -50,7 +50,8 @@ $(SYNTH_NETLIST): platform
 # built it, with release 1.2's ECO. Its own Makefile builds release 1.1 in build/erft_aut and
 # release 1.2 in build/progress, and serves their function checks, sign-off and views. The final
 # DEFs of both must equal the ones recorded in releases/final_def.sha256.
-RELEASE_MAKE = $(MAKE) --no-print-directory -f releases/1.1/Makefile
+# Its Makefile was written for a serial make, so it runs with one job beside the grade's.
+RELEASE_MAKE = $(MAKE) --no-print-directory -j1 -f releases/1.1/Makefile
 RELEASE_HASHES := releases/final_def.sha256
 
 .PHONY: release_defs release_check release_check_cases release_signoff release_views

@@ -153,4 +153,4 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - Scaled to the grade's switching power, release 1.2's 1.95% drop on VSS is about 2.21%, which leaves about 5.6 mW. The plan credited the margin's loss to SLVT leakage (0.1 to 0.4 mW at TT), where upsizing during closure is what spends it.
      - low
      - Drop is estimated at placement with the grade's activity, and the grid gets more M6 and M7 share over the VSS hot spot beside the SRAM field if the estimate calls for it.
-     - signoff ir on the grade
+     - signoff ir on the grade. The placed estimate read about 2.2% and did not call for a change, but sign-off of run 019 read 2.77% on VSS at a cluster of clock buffers under the south SRAM row, whose rail had no via stack at the halo's edge. The fix is in the SRAM grid's halo, not the M6 and M7 share (ERFT-AUT plan, The 1,200 MHz grade)

@@ -251,9 +251,10 @@ ROUTE_SETTINGS = \
 # The router gets a run-time copy of the technology without V9 and Pad, which stand on M7 once
 # M8 and M9 are gone and crash its track assignment. The routed DEF is read back into the
 # platform's technology for the final database.
-$(ROUTE_TECH_LEF): $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+$(ROUTE_TECH_LEF): $(PLATFORM_STAMP)
 	mkdir -p $(@D)
-	awk '/^LAYER (V9|Pad)$$/ { skip = 1 } !skip { print } skip && /^END (V9|Pad)$$/ { skip = 0 }' $< > $@
+	awk '/^LAYER (V9|Pad)$$/ { skip = 1 } !skip { print } skip && /^END (V9|Pad)$$/ { skip = 0 }' \
+		$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $@
 	! grep -Eq '^LAYER (V9|Pad)$$|^LAYER (M8|M9|V7|V8)$$' $@ || { rm -f $@; exit 1; }
 	grep -Eq '^LAYER M7$$' $@ || { rm -f $@; exit 1; }
 
