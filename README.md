@@ -1,12 +1,46 @@
 # ERFT-AUT
 
-ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permutes an RNS limb of 65,536 residues of 64 bits, moving slot i to slot g*i + (g-1)/2 mod N for an odd g, in two passes of 8,192 beats of 512 bits. Each pass is a lane permutation (a five-level Benes network), an 8x8 tile transpose through eight 128x64 SRAMs with skewed addressing, and a second lane permutation. The block is implemented flat as `erft_aut` on ASAP7 with M8 and M9 removed, at 943 ps (1.06 GHz). Release 1.2 adds the PROGRESS register, put into release 1.1's routed layout by a placement ECO.
+ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permutes an RNS limb of 65,536 residues of 64 bits, moving slot i to slot g*i + (g-1)/2 mod N for an odd g, in two passes of 8,192 beats of 512 bits. Each pass is a lane permutation (a five-level Benes network), an 8x8 tile transpose through eight 128x64 SRAMs with skewed addressing, and a second lane permutation. The block is implemented flat as `erft_aut` on ASAP7 with M8 and M9 removed, at 943 ps (1.06 GHz). Release 1.2 adds the PROGRESS register, put into release 1.1's routed layout by a placement ECO. Release 1.3, in work, adds `erft_aut_1200`, a grade of the same block at 833 ps (1.20 GHz), built from RTL in the same outline and pins.
 
 <img src="runs/excerpts/final_small.png" width="300" alt="Routed erft_aut: two rows of four SRAMs at the centre, entry logic west, exit logic east">
 
 The picture is release 1.2's final layout from run 018, drawn by flow/scripts/layout_image.py: the SRAM field at the centre, the entry logic on the west side and the exit logic on the east. runs/excerpts/018_eco_cells.png, drawn by the same script with --new-since, shows the cells that the ECO added: the count in the channel between banks 2 and 3 of the north row, the read and write decode under the AXI4-Lite pins on the north edge, and hold buffers.
 
-## Targets and results
+## Release 1.3: the 1,200 MHz grade (in work)
+
+The grade runs clk_core at 833 ps and clk_cfg at 1,666 ps at SS, for clusters of the faster bin. It has release 1.2's function (PROGRESS included), ports, pin shapes and pin order, outline and eight SRAMs, and its own synthesis, placement, clock tree and routing (doc/plan.rst, The 1,200 MHz grade; review rows G1 to G5). The mainline rtl/, tb/, model/, constraints/ and flow/ build it, into build/erft_aut_1200, and signoff/erft_aut_1200.toml signs it off with the locked limits. Releases 1.1 and 1.2 are built from releases/1.1, which the grade never edits, and `make release_check` shows it by their final DEFs' hashes (run 020).
+
+Release 1.3 has no release commit yet. The figures below are from run 019, the grade's first build in the working tree at commit ce62c4d, whose sign-off failed on IR drop. Commit d6120fe changed the SRAM grid's halo for that, and its layout has not been signed off yet.
+
+| Target | Specification | Measured (run 019) |
+|---|---|---|
+| clk_core setup at SS | 833 ps, 28 ps uncertainty, 5% derate | +7.8 ps (signoff), dout_ready to the PROGRESS count |
+| Hold at SS, TT and FF | 8 ps uncertainty | +15.3, +11.1, +2.7 ps in func and shift (signoff) |
+| Slew, capacitance | Liberty's limits | 0 pins over at any corner or mode |
+| Clock-pin slew | at most 60 ps | 52.9 ps at TT |
+| SRAM clock lead (hold by skew) | at least 50 ps at FF | 60.3 ps at FF on the final layout (tools/clock_figures.tcl) |
+| clk_core insertion and skew | none | 355.5 ps mean and 75.6 ps skew at SS, 217.3 and 55.3 ps at FF |
+| Port budgets | din 354, cmd 442, dout 376, AXI4-Lite 751 ps outside | met; port registers within 25.6 ps of the mean arrival (limit 41.65 ps) |
+| First-beat latency, limb | at most 16 cycles; 16,418 cycles | 15 cycles (pipeline unchanged); 16,416 cycles |
+| Power | 2.27 mW for each SRAM | 42.99 mW at TT on the workload |
+| Static IR drop | at most 2.5% per rail | 1.49% VDD, 2.77% VSS: fails, fixed in d6120fe, not yet signed off |
+| SLVT share | at most 32% of cells | 4.3% (1,285 of 29,616 cells) |
+| Utilization | a figure | 48.32% at floorplan |
+| Drop-in | ports, pins, pin order, outline of release 1.2 | frozen passed with 0 changes against release 1.2's final database |
+| Equivalence | final = synthesis = RTL | equiv and rtl passed |
+| Coverage, mutants | 90%; 85% and 70% | 100% of 322 lines and 161 branches; 30 of 30 and 20 of 20 on the default draw |
+
+Closed in run 019: every sign-off check but IR drop and the routing tool row, every own check with its bad-input case (route_drc 0 markers), the views written and read back.
+
+Open:
+
+- IR drop on VSS (2.77% in run 019). The grid fix of d6120fe took the project's estimate of run 019's layout from 18.6 to 14.7 mV; its own layout and sign-off are in run 021.
+- The release build of 1.3, a `make` in a fresh clone at a release commit, and the tag.
+- The routing tool row, as in releases 1.1 and 1.2. signoff 1.6d, tried again on the grade, stops with DRT-0233.
+- DRC over the grade's windows and, on release 1.2's layout, the windows that hold the ECO's cells: not drawn yet beyond the default draw.
+- Mutants on seeds 1 to 3 for the grade's RTL: not run yet.
+
+## Release 1.2 targets and results
 
 The figures are release 1.2's, from run 018: `make` in a fresh clone at commit fc1e2a7, the release commit (tag v1.2). Run 017 holds the trials that led to it. The sign-off ended with SIGNOFF OPEN: 28 checks passed, and the routing check stands open as a tool row in signoff/pending (see Release 1.1). The block is not signed off: only SIGNOFF PASS is. Release 1.1's figures are in runs/016.
 
@@ -50,9 +84,9 @@ A tag is not kept in every clone, so each release is named by its commit too.
 
 Release 1.2 adds PROGRESS at 0x10, which counts the output beats of the oldest descriptor not yet completed, so that the cluster's driver can tell a slow job from a stalled one (doc/interface.rst, Completion and progress, and review rows P0 to P5 in doc/design_review.rst). The change came after RTL freeze, and it went into release 1.1's routed database by a placement ECO, since the block has no spare cells (doc/plan.rst, Release 1.2).
 
-- rtl/, tb/, model/ and the flow still build release 1.1. `make` first rebuilds its final database, whose DEF has SHA-256 0ad78c539a2233d0888f0a4881286a16df152ddf035e6e0c0af639eede5c31eb in run 018 (a fresh clone), the same as run 016's.
-- The RTL and bench change are eco/progress/rtl.patch and eco/progress/bench.patch, applied to a copy under build/progress/src. The ECO's sign-off configuration, signoff/erft_aut_progress.toml, reads that copy and has a [frozen] table against release 1.1's final database.
-- The change alone, eco/progress/aut_progress_patch.sv, synthesized to 128 cells. eco/progress/patch.tcl splices it in by register and port names, places it in free sites with every start cell locked, puts its 16 flops on ungated clk_core leaves and into the nearest clk_core chain, and release 1.1's ECO stage repairs hold and routes the changed nets over the others' wires.
+- releases/1.1 builds release 1.1 and then release 1.2 (`make release_defs`, or `make -f releases/1.1/Makefile` for its sign-off and views). Release 1.1's final DEF has SHA-256 0ad78c539a2233d0888f0a4881286a16df152ddf035e6e0c0af639eede5c31eb (runs 016, 018 and 020) and release 1.2's fc324d5a84b9463f120eb5192d9c808214ecba8d4e560a77b9c3e6a4be5aa597 (runs 018 and 020), both in releases/final_def.sha256.
+- The RTL and bench change are releases/1.1/eco/progress/rtl.patch and bench.patch, applied to a copy under build/progress/src. The ECO's sign-off configuration, signoff/erft_aut_progress.toml, reads that copy and has a [frozen] table against release 1.1's final database.
+- The change alone, releases/1.1/eco/progress/aut_progress_patch.sv, synthesized to 128 cells. Its patch.tcl splices it in by register and port names, places it in free sites with every start cell locked, puts its 16 flops on ungated clk_core leaves and into the nearest clk_core chain, and release 1.1's ECO stage repairs hold and routes the changed nets over the others' wires.
 
 | Frozen figure (signoff) | Value |
 |---|---|
@@ -70,14 +104,14 @@ Open:
 
 - Routing, as in release 1.1 (below). The stand-in, flow/checks/route_drc.tcl, gave 0 markers on release 1.2's final layout. On run 017's fourth trial it found 18 that the ECO's check of each splice had passed over, where held M2 wires ended beside new cells. The ECO's check now counts markers that name a new cell, for release 1.2 alone, since release 1.1's stage keeps the rule that rebuilt its layout.
 - Mutant 28 of seed 2 survives. It moves DONE's bits 31:16 to the ERROR word, which shows only once DONE passes 65,535, about 5.4e8 cycles of traffic, far beyond the bench's 40 s (runs/017).
-- Release 1.1's survivor, mutant 22 of seed 2, moves DONE's bits 31:7 and shows from 128 completions. Release 1.2's bench reaches 139 and fails on that change in its bits 15:7 (runs/017), but release 1.1's bench in tb/ does not, so the mutant still survives there.
+- Release 1.1's survivor, mutant 22 of seed 2, moves DONE's bits 31:7 and shows from 128 completions. Release 1.2's bench reaches 139 and fails on that change in its bits 15:7 (runs/017), but release 1.1's bench (releases/1.1/tb) does not, so the mutant still survives there.
 - The bench allows any bits of PROGRESS, and zeros, on a read accepted on the edge after which rst_core_n was asserted, where the interface gives the count itself. That check is looser than the specification.
 - DRC over the whole die was drawn on the default windows only for release 1.2's layout. Run 013's seeds were not drawn again.
 - Setup at SS fell from +32.5 ps to +20.5 ps in sign-off, on the new path from dout_ready to the count, whose cells lie about 60 um from the port.
 
 ## Release 1.1
 
-Release 1.1 is the block as run 016 built it: the RTL, testbench, reference model, constraints and flow of this repository, the routed layout in build/erft_aut/final (final.gds, final.odb, final.def, final.spef), and the hand-off views in build/erft_aut/views (abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF with an early view each, SPEF, and plain SDC for func and shift). doc/integration.rst says what the chip and the cluster must provide around it. The tag v1.1 marks the release commit, 1d9e3da, which differs from run 016's commit fb7ef74 in the views' Liberty session (commit 2276ae8, with which run 016 wrote its views), in one gcell-grid procedure shared by the ECO check and the router's DRC check (commit d8ecef7, which gave the same markers on run 015's first splice and 0 on run 016's final layout), and in documents and run records. A `make` at the tag runs the ECO stage again, since its check's script changed. Release 1.0 (tag v1.0, commit 8a9d6c2, run 012) routed every signal wire again in its ECO stage. In 1.1 the ECO stage keeps the routed wires: a scratch session routes only the nets that the repair changed, and the clock nets with a pin over 57 ps, while it holds every other net's wires, and the router's checker reads each result (runs/014 to 016). The sessions after the route read the SDC after the routed parasitics, so that the port budgets' reference register is picked on the routed wires, as in sign-off (run 015).
+Release 1.1 is the block as run 016 built it: the RTL, testbench, reference model, constraints and flow now kept in releases/1.1, the routed layout in build/erft_aut/final (final.gds, final.odb, final.def, final.spef), and the hand-off views in build/erft_aut/views (abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF with an early view each, SPEF, and plain SDC for func and shift). doc/integration.rst says what the chip and the cluster must provide around it. The tag v1.1 marks the release commit, 1d9e3da, which differs from run 016's commit fb7ef74 in the views' Liberty session (commit 2276ae8, with which run 016 wrote its views), in one gcell-grid procedure shared by the ECO check and the router's DRC check (commit d8ecef7, which gave the same markers on run 015's first splice and 0 on run 016's final layout), and in documents and run records. A `make` at the tag runs the ECO stage again, since its check's script changed. Release 1.0 (tag v1.0, commit 8a9d6c2, run 012) routed every signal wire again in its ECO stage. In 1.1 the ECO stage keeps the routed wires: a scratch session routes only the nets that the repair changed, and the clock nets with a pin over 57 ps, while it holds every other net's wires, and the router's checker reads each result (runs/014 to 016). The sessions after the route read the SDC after the routed parasitics, so that the port budgets' reference register is picked on the routed wires, as in sign-off (run 015).
 
 Closed: every sign-off check apart from the routing tool row, every own check on the final layout with its bad-input case, the views read back, the outline fixed at RTL freeze, timing of every scan input in shift, and the incremental ECO (834 of 30,441 nets routed again, 0 router violations, hold at FF +7.2 ps in the flow's extraction and +7.6 ps in sign-off against the 8 ps aimed at).
 
@@ -85,15 +119,15 @@ Open, in release 1.2 too:
 
 - Routing (signoff/pending, tool row). signoff's routing check stops with DRT-0233 (V9 does not have any vias) on the seven-metal technology LEF; signoff 1.6d, tried again in runs 015 and 016, stops the same way. The specification's setup removes M8, M9, V7 and V8 and changes nothing else, so V9 and Pad stay above M7 with no via left to M7. The same LEF crashes the detailed router in track assignment, so the route and ECO stages route on a run-time copy without V9 and Pad. The stand-in is flow/checks/route_drc.tcl, the router's own checker on the final layout read into that copy: 0 markers in run 016. It checks the die as one tile on one thread, about 13 minutes, since its default tiling reports false markers along the tile edges (145 on run 008's layout with the 570 nm grid, a different 127 with a 600 nm grid, 0 as one tile). The other parts of the routing check (opens, shorts, wires inside the die) passed.
 - DRC over the whole die. The default draw and run 013's 23 seeds of signoff's drc, all passing, covered 141 of the die's 143 windows of run 016's layout. Windows (5,4), x 46.6 to 55.9 um and y 37.6 to 47.0 um, and (7,11), x 65.2 to 74.5 um and y 103.3 to 112.6 um, were drawn by none of them, so the deck has not run on them.
-- The stages up to the route read the SDC before their parasitics, so placement, the clock tree and the global route judge the input ports against a reference register picked on estimated or no wires; the ECO stage and later judge them as sign-off does (run 015).
-- The route stage lays leaf clock nets on the signal layers (M2 and up), though the clock layers are set to M4 to M7: 607 of 746 clock nets had global-route guides mostly on M1 to M3 in run 014's trial. One leaf net, on M2 and M3 alone, read 72.3 ps at SS at its pins after the route stage in runs 015 and 016, and the ECO stage routes such nets again. The cause in the global router was not found.
+- The stages up to the route read the SDC before their parasitics, so placement, the clock tree and the global route judge the input ports against a reference register picked on estimated or no wires; the ECO stage and later judge them as sign-off does (run 015). The grade's global-route stage reads the SDC again on its estimated wires.
+- The route stage lays leaf clock nets on the signal layers (M2 and up), though the clock layers are set to M4 to M7: 607 of 746 clock nets had global-route guides mostly on M1 to M3 in run 014's trial. One leaf net, on M2 and M3 alone, read 72.3 ps at SS at its pins after the route stage in runs 015 and 016, and the ECO stage routes such nets again. The grade's work found the cause: this OpenROAD's global router gives the clock layers only to clock nets with no register clock pin (grt::GlobalRouter::isNonLeafClock), so every leaf net takes the signal layers, and it has no layer range for one net (doc/plan.rst, The 1,200 MHz grade).
 - The ECO stage's branch for a pin left without access (DRT-1231) has never run and has no bad-input case.
 - One mutant of seed 2 survives, bit 0 of the DONE register's address constant (run 010). Every read of every run returns the model's word with it on, and signoff's proof ran out of time without a verdict.
 - The Liberty views read 0.2 to 1.5 ps more slack than the flat block at the ports in run 016, and from 0.2 ps less to 1.5 ps more in run 018, within the 2.0 ps tolerance, and the reset bounds and scan ports are not judged in them. Their session reads the SDC before the parasitics: with the SPEF read first, the clock-to-output arcs at the two lightest loads took the value at the SDC's own 4 fF load, and the check failed at SS on output hold by 0.7 to 1.1 ps over its tolerance (run 016). Why the order changes those arcs was not found.
 
 ## Outline and RTL freeze
 
-RTL freeze is declared at commit 01fbe18, the last change to rtl/ and tools/. rtl/ has not changed since. A later RTL change needs a reason from a report, a review row or a failing test, and CI runs coverage on every change. Release 1.2 changes the RTL after freeze for one reason: the cluster's driver polls each unit to tell a slow job from a stalled one, and DONE moves only once in 8,192 beats or more (review row P0). The change is releases/1.1/eco/progress/rtl.patch, from commit e8c58d2, applied to a copy of release 1.1's sources.
+RTL freeze is declared at commit 01fbe18, the last change to rtl/ and tools/. Release 1.1's RTL, now in releases/1.1/rtl, has not changed since. A later RTL change needs a reason from a report, a review row or a failing test, and CI runs coverage on every change. Release 1.2 changes the RTL after freeze for one reason: the cluster's driver polls each unit to tell a slow job from a stalled one, and DONE moves only once in 8,192 beats or more (review row P0). The change is releases/1.1/eco/progress/rtl.patch, from commit e8c58d2, applied to a copy of release 1.1's sources.
 
 The grade's rtl/ starts from release 1.2's function (the patch folded in, commit 051cff8) and has one change of its own, in aut_cmd_queue (commit 2cac729, review row G2). Its report is runs/excerpts/019_retime.txt: on release 1.2's layout under the grade's clocks, cmd_desc and cmd_valid to the queue fail setup at SS on 88 endpoints, by up to 20.7 ps, on a path that was already all SLVT at 943 ps. The check stays on the handshake edge and the checked word enters the queue on the next edge. The locked bench passes with it (runs/019), and signoff's equiv and rtl judge the grade's layout against its own synthesis and RTL in the grade's sign-off run.
 
