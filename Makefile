@@ -79,15 +79,17 @@ release_views:
 
 # RELEASE 1.2 AT THE GRADE'S CLOCKS
 # Release 1.2's final layout and parasitics timed under the grade's constraints, with each failing
-# endpoint counted in a class of paths, at SS and FF. It builds nothing.
-RETIME_DIR := $(WORK_HOME)/retime
+# endpoint counted in a class of paths, at SS and FF. It builds nothing. The grade's own final
+# layout takes RETIME_FINAL=$(WORK_HOME)/final RETIME_DIR=$(WORK_HOME)/classes.
 RELEASE_FINAL := $(BUILD)/progress/erft_aut/final
+RETIME_FINAL ?= $(RELEASE_FINAL)
+RETIME_DIR ?= $(WORK_HOME)/retime
 
 .PHONY: retime_release
 retime_release: platform
 	mkdir -p $(RETIME_DIR)
 	@for corner in SS FF; do \
-		$(PNR_ENV) RETIME_CORNER=$$corner RETIME_ODB=$(RELEASE_FINAL)/final.odb RETIME_SPEF=$(RELEASE_FINAL)/final.spef \
+		$(PNR_ENV) RETIME_CORNER=$$corner RETIME_ODB=$(RETIME_FINAL)/final.odb RETIME_SPEF=$(RETIME_FINAL)/final.spef \
 			RETIME_TABLE=$(RETIME_DIR)/classes_$$corner.txt $(OPENROAD_RUN) tools/retime_classes.tcl \
 			> $(RETIME_DIR)/retime_$$corner.log 2>&1 || { tail -20 $(RETIME_DIR)/retime_$$corner.log; exit 1; }; \
 		cat $(RETIME_DIR)/classes_$$corner.txt; \

@@ -59,8 +59,12 @@ if {[llength $clock_nets] > 0 || $slew_before > 0 || $setup_before < $::env(ECO_
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
   set routed_nets [dict create]
+  set routed_wires [dict create]
   foreach net [signal_nets $block] {
     dict set routed_nets [$net getName] [net_pins $net]
+    if {[$net getWire] != "NULL"} {
+      dict set routed_wires [$net getName] 1
+    }
   }
 
   # REPAIR
@@ -115,6 +119,14 @@ if {[llength $clock_nets] > 0 || $slew_before > 0 || $setup_before < $::env(ECO_
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+
+  # The repair can rebuild a net and leave it with its old pins but without its wires, as it did
+  # to scan_in[6] and one scan net in run 021, so a net that lost its wires is routed again too.
+  foreach net [signal_nets $block] {
+    if {[dict exists $routed_wires [$net getName]] && [$net getWire] == "NULL"} {
       dict set touched [$net getName] $net
     }
   }
