@@ -156,3 +156,34 @@ The VSS drop is local. On a 5 um map of sign-off's node voltages, the band y 20 
 flow/scripts/ir_estimate.tcl, the project's static estimate, matched sign-off on release 1.2's final layout within 0.1% on VDD and 3.4% on VSS, with an activity of 0.15 per cycle fitted to sign-off's logic power. On the grade's placed database it read 1.00% and 1.41%, and scaled by release 1.2's ratio of final to placed drop, about 1.54% and 2.18%. That estimate did not call for a change to the grid, and sign-off's 2.77% shows that it read low: the placed database has no clock tree, and the cluster of clock buffers under the field is what sets the drop.
 
 The estimate's run with 2 threads rebuilt the grade's floorplan, power grid and placement, because the stage stamps hold the thread count and ``ir_estimate`` depended on the placed database. The final layout and its sign-off were not touched. ``ir_estimate`` now builds nothing.
+
+Mutants
+-------
+
+The function checks ran again on the grade's RTL (unchanged since commit 2cac729) with seeds 1 to 3, at -j 4 (``signoff run signoff/erft_aut_1200.toml --only coverage,mutants --seed N``). Coverage was 100% of 322 lines and 161 branches each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - seed 1
+     - 30 of 30
+     - 20 of 20, one set aside by the tool's rule
+     - none
+   * - seed 2
+     - 29 of 30
+     - 20 of 20
+     - 28
+   * - seed 3
+     - 30 of 30
+     - 20 of 20
+     - none
+
+Survivor 28 of seed 2 is release 1.2's survivor 28 (runs/017): bit 0 of the ADDR_DONE constant at aut_regs.sv line 168, whose drawn copy selects DONE's bits 31:16 (``_0983_ = _0984_ ? _0622_[31:16] : 16'h0000`` in the tool's mutated.v). aut_regs.sv is release 1.2's, byte for byte. It shows only once DONE passes 65,535, about 5.4e8 cycles, beyond any bench run.

@@ -237,3 +237,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 
      - 
      - 020-releases-from-frozen-set.rst
+   * - 021
+     - 5e19857 (fresh clone), bb11dff (ECO and later)
+     - the grade with the SRAM grid's one-row halo: make -j3 in a fresh clone with the releases beside it; ECO stopped on two nets left without wires, fixed and run again from the same build folder; sign-off, own checks and views
+     - +9.2
+     - 0
+     - +6.0 SS, +0.3 FF
+     - 0
+     - drc pass, routing check tool row; ir 2.12% on VSS
+     - 29,676
+     - 4,187.5
+     - 021-grade-grid-fix.rst

@@ -28,16 +28,16 @@ erft_aut-progress,synth_cells,25440
 erft_aut-progress,timed_endpoints,23105
 erft_aut-progress,wire_length_um,214778
 erft_aut_1200,bench_limb_cycles,16416
-erft_aut_1200,cell_area_um2,4181.84
+erft_aut_1200,cell_area_um2,4187.51
 erft_aut_1200,core_area_um2,11556.8
 erft_aut_1200,die_area_um2,12508.1
 erft_aut_1200,excepted_endpoints,2146
 erft_aut_1200,exceptions,7
-erft_aut_1200,hold_slack_ns,0.002672
+erft_aut_1200,hold_slack_ns,0.000267
 erft_aut_1200,max_delays_ns,12.499
 erft_aut_1200,period_ns,0.833
-erft_aut_1200,power_mw,42.994
-erft_aut_1200,setup_slack_ns,0.007846
+erft_aut_1200,power_mw,42.968
+erft_aut_1200,setup_slack_ns,0.0092
 erft_aut_1200,synth_cells,25504
 erft_aut_1200,timed_endpoints,23325
-erft_aut_1200,wire_length_um,214505
+erft_aut_1200,wire_length_um,213819

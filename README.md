@@ -10,35 +10,39 @@ The picture is release 1.2's final layout from run 018, drawn by flow/scripts/la
 
 The grade runs clk_core at 833 ps and clk_cfg at 1,666 ps at SS, for clusters of the faster bin. It has release 1.2's function (PROGRESS included), ports, pin shapes and pin order, outline and eight SRAMs, and its own synthesis, placement, clock tree and routing (doc/plan.rst, The 1,200 MHz grade; review rows G1 to G5). The mainline rtl/, tb/, model/, constraints/ and flow/ build it, into build/erft_aut_1200, and signoff/erft_aut_1200.toml signs it off with the locked limits. Releases 1.1 and 1.2 are built from releases/1.1, which the grade never edits, and `make release_check` shows it by their final DEFs' hashes (run 020).
 
-Release 1.3 has no release commit yet. The figures below are from run 019, the grade's first build in the working tree at commit ce62c4d, whose sign-off failed on IR drop. Commit d6120fe changed the SRAM grid's halo for that, and its layout has not been signed off yet.
+Release 1.3 has no release commit yet. The figures below are from run 021: the grade built by `make -j3` in a fresh clone of commit 5e19857, whose ECO stage then stopped on a flow fault (the repair left two nets without wires), with that stage and the ones after it run again from the same build folder in a clone of bb11dff, which fixes it. The sign-off ended with SIGNOFF OPEN: 28 checks passed, and the routing check stands open as a tool row in signoff/pending. Run 019, the first build, failed on IR drop; d6120fe fixed the grid for it. The block is not signed off: only SIGNOFF PASS is.
 
-| Target | Specification | Measured (run 019) |
+| Target | Specification | Measured (run 021) |
 |---|---|---|
-| clk_core setup at SS | 833 ps, 28 ps uncertainty, 5% derate | +7.8 ps (signoff), dout_ready to the PROGRESS count |
-| Hold at SS, TT and FF | 8 ps uncertainty | +15.3, +11.1, +2.7 ps in func and shift (signoff) |
+| clk_core setup at SS | 833 ps, 28 ps uncertainty, 5% derate | +9.2 ps (signoff), dout_ready to the PROGRESS count |
+| Hold at SS, TT and FF | 8 ps uncertainty | +6.0, +3.3, +0.3 ps in func and shift (signoff) |
 | Slew, capacitance | Liberty's limits | 0 pins over at any corner or mode |
-| Clock-pin slew | at most 60 ps | 52.9 ps at TT |
-| SRAM clock lead (hold by skew) | at least 50 ps at FF | 60.3 ps at FF on the final layout (tools/clock_figures.tcl) |
-| clk_core insertion and skew | none | 355.5 ps mean and 75.6 ps skew at SS, 217.3 and 55.3 ps at FF |
-| Port budgets | din 354, cmd 442, dout 376, AXI4-Lite 751 ps outside | met; port registers within 25.6 ps of the mean arrival (limit 41.65 ps) |
-| First-beat latency, limb | at most 16 cycles; 16,418 cycles | 15 cycles (pipeline unchanged); 16,416 cycles |
-| Power | 2.27 mW for each SRAM | 42.99 mW at TT on the workload |
-| Static IR drop | at most 2.5% per rail | 1.49% VDD, 2.77% VSS: fails, fixed in d6120fe, not yet signed off |
-| SLVT share | at most 32% of cells | 4.3% (1,285 of 29,616 cells) |
-| Utilization | a figure | 48.32% at floorplan |
+| Clock-pin slew | at most 60 ps | 45.8 ps at TT |
+| SRAM clock lead (hold by skew) | at least 50 ps at FF | 59.6 ps at FF on the final layout (tools/clock_figures.tcl) |
+| clk_core insertion and skew | none | 357.1 ps mean and 77.9 ps skew at SS, 218.7 and 54.1 ps at FF (tools/clock_figures.tcl) |
+| Port budgets | din 354, cmd 442, dout 376, AXI4-Lite 751 ps outside | met; port registers within 27.1 ps of the mean arrival (limit 41.65 ps) |
+| First-beat latency, limb | at most 16 cycles; 16,418 cycles | 15 cycles (pipeline of release 1.2); 16,416 cycles |
+| Power | 2.27 mW for each SRAM | 42.97 mW at TT on the workload |
+| Static IR drop | at most 2.5% per rail | 1.48% VDD, 2.12% VSS |
+| SLVT share | at most 32% of cells | 4.3% |
+| Cells | at most 51,000 (locked limit) | 25,504 synthesized, 23,793 logic cells, 29,676 placed |
+| Utilization | a figure | 48.32% at floorplan, 56.4% on the final layout |
 | Drop-in | ports, pins, pin order, outline of release 1.2 | frozen passed with 0 changes against release 1.2's final database |
 | Equivalence | final = synthesis = RTL | equiv and rtl passed |
-| Coverage, mutants | 90%; 85% and 70% | 100% of 322 lines and 161 branches; 30 of 30 and 20 of 20 on the default draw |
+| Coverage, mutants | 90%; 85% and 70% | 100% of 322 lines and 161 branches; 30 of 30 and 20 of 20 on the default draw and seeds 1 and 3, 29 of 30 and 20 of 20 on seed 2 (runs/019) |
+| Views | read back within a stated tolerance | SDC equal to the constraints; Liberty within 2.0 ps of the flat block (0 to +1.5 ps) |
 
-Closed in run 019: every sign-off check but IR drop and the routing tool row, every own check with its bad-input case (route_drc 0 markers), the views written and read back.
+runs/excerpts/021_final_small.png is run 021's final layout, drawn by flow/scripts/layout_image.py.
+
+Closed in run 021: every sign-off check but the routing tool row, IR drop included; the own checks on the final layout with their bad-input cases; the views written and read back; releases 1.1's and 1.2's final DEFs rebuilt in the same make with their recorded hashes.
 
 Open:
 
-- IR drop on VSS (2.77% in run 019). The grid fix of d6120fe took the project's estimate of run 019's layout from 18.6 to 14.7 mV; its own layout and sign-off are in run 021.
-- The release build of 1.3, a `make` in a fresh clone at a release commit, and the tag.
+- The release build: a `make` in a fresh clone at a release commit, the tag, and the release section's figures from it.
+- Hold at FF is +0.3 ps in sign-off, where the ECO's repair aims at 8 ps (+2.7 ps in run 019). The route attempts after the repair took the margin.
 - The routing tool row, as in releases 1.1 and 1.2. signoff 1.6d, tried again on the grade, stops with DRT-0233.
-- DRC over the grade's windows and, on release 1.2's layout, the windows that hold the ECO's cells: not drawn yet beyond the default draw.
-- Mutants on seeds 1 to 3 for the grade's RTL: not run yet.
+- DRC was drawn on the default windows only on the grade's layout. On release 1.2's layout the default draw and seeds 307 and 310 drew 14 of the 17 windows that hold the ECO's cells; (0,12) and (6,12) were not drawn, and (7,11) was drawn by none of 51 draws (runs/021).
+- Seed 2's mutant 28 survives on the grade's RTL, as on release 1.2's: it moves DONE's bits 31:16, which shows only past 65,535 completions.
 
 ## Release 1.2 targets and results
 
