@@ -107,11 +107,13 @@ if {[llength $clock_nets] > 0 || $slew_before > 0 || $setup_before < $::env(ECO_
   check_placement -verbose
 
   # CHANGED NETS
-  # A net is routed again when it is new, when its pins changed, or when one of its cells was
-  # added, resized or moved.
+  # A net is routed again when it is new, when its pins changed, when it lost its wires, or when
+  # one of its cells was added, resized or moved. The repair can rebuild a net and leave it with
+  # its old pins but without its wires, as it did to scan_in[6] and one scan net in run 021.
   foreach net [signal_nets $block] {
     set name [$net getName]
-    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] != [net_pins $net]} {
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] != [net_pins $net]
+        || ([dict exists $routed_wires $name] && [$net getWire] == "NULL")} {
       dict set touched $name $net
     }
   }
@@ -119,14 +121,6 @@ if {[llength $clock_nets] > 0 || $slew_before > 0 || $setup_before < $::env(ECO_
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set touched [$net getName] $net
-    }
-  }
-
-  # The repair can rebuild a net and leave it with its old pins but without its wires, as it did
-  # to scan_in[6] and one scan net in run 021, so a net that lost its wires is routed again too.
-  foreach net [signal_nets $block] {
-    if {[dict exists $routed_wires [$net getName]] && [$net getWire] == "NULL"} {
       dict set touched [$net getName] $net
     }
   }
