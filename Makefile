@@ -114,6 +114,44 @@ clock_figures: platform
 		cat $(CLOCK_DIR)/clock_$$corner.txt; \
 	done
 
+# DRC DRAWS
+# signoff's drc check runs the deck on 36 of the die's 143 windows, and --seed draws others.
+# drc_draws runs the check once for each seed of DRC_SEEDS, each into a folder of its own, and then
+# tools/drc_windows.py maps the clips of those draws and of the whole sign-off's default draw to
+# windows, and lists each window that holds cells and that no draw checked. It fails when a draw
+# fails or such a window is left. A draw is run again when the DEF or the configuration changed.
+# The seeds were chosen from probes of the draw on the grade's final layout (runs/022). Release
+# 1.2's ECO windows: DRC_CONFIG=signoff/erft_aut_progress.toml DRC_DEF=$(RELEASE_FINAL)/final.def
+# DRC_SINCE=$(BUILD)/erft_aut/final/final.def DRC_DEFAULT=$(BUILD)/signoff/erft_aut-progress/drc.
+DRC_CONFIG ?= $(SIGNOFF_CONFIG)
+DRC_DEF ?= $(WORK_HOME)/final/final.def
+DRC_DEFAULT ?= $(SIGNOFF_OUT)/drc
+DRC_SINCE ?=
+DRC_SEEDS ?= 
+DRC_DIR ?= $(BUILD)/drc_draws/$(notdir $(basename $(DRC_CONFIG)))
+DRC_JOBS ?= 4
+
+.PHONY: drc_draws
+drc_draws: platform
+	mkdir -p $(DRC_DIR)
+	@test -f $(DRC_DEF) || { echo "drc_draws: no $(DRC_DEF)"; exit 1; }
+	@ls $(DRC_DEFAULT)/window*.gds > /dev/null 2>&1 || { echo "drc_draws: no default draw in $(DRC_DEFAULT)"; exit 1; }
+	@stamp=$$(cat $(DRC_DEF) $(DRC_CONFIG) | sha256sum | cut -c1-64); \
+	for seed in $(DRC_SEEDS); do \
+		out=$(DRC_DIR)/seed$$seed; \
+		if [ -f $$out.stamp ] && [ "$$(cat $$out.stamp)" = "$$stamp" ]; then echo "seed $$seed: drawn before"; continue; fi; \
+		rm -f $$out.stamp; \
+		signoff run $(DRC_CONFIG) --only drc --seed $$seed --out $$out -j $(DRC_JOBS) > $$out.log 2>&1; \
+		grep -q '^PASS  drc' $$out.log || { tail -20 $$out.log; echo "drc_draws: seed $$seed failed"; exit 1; }; \
+		echo "$$stamp" > $$out.stamp; \
+		grep '^PASS  drc' $$out.log | sed "s/^/seed $$seed: /"; \
+	done
+	$(PNR_PYTHON) tools/drc_windows.py default=$(DRC_DEFAULT) $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_DIR)/seed$(seed)/drc) \
+		--def $(DRC_DEF) $(if $(DRC_SINCE),--since $(DRC_SINCE)) --macro fakeregfile_128x64 --json $(DRC_DIR)/windows.json \
+		$(foreach lef,$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
+			$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef)) > $(DRC_DIR)/windows.txt; \
+		status=$$?; cat $(DRC_DIR)/windows.txt; exit $$status
+
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 CI_CORES ?= 8

@@ -1,3 +1,8 @@
+# The windows of signoff's drc draws. Each draw writes one GDS clip for each window that it checks;
+# the clips are mapped to the die's grid of windows, and a greedy cover over the draws names the
+# fewest that draw the most windows. With --def, the windows to draw are those that hold cells;
+# with --since as well, those that hold cells new since an earlier layout. It exits with 1 while a
+# window to draw is left.
 import argparse
 import glob
 import json
@@ -102,10 +107,94 @@ def cover(draws, total):
     return chosen, covered
 
 
+# Cell footprints from the LEF files: {master: (width, height)} in um
+def read_sizes(lefs):
+    sizes = {}
+    for path in lefs:
+        master = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[master] = (float(words[1]), float(words[3]))
+                elif master and words[:2] == ["END", master]:
+                    master = None
+    return sizes
+
+
+# The placed instances of a DEF: {name: (master, (left, bottom, right, top))} in um, and the die
+def read_def(path, sizes):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"{path}: no COMPONENTS section")
+    cells = {}
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if not match:
+            if entry.strip():
+                sys.exit(f"{path}: an unplaced or unread component: {entry.strip()[:80]}")
+            continue
+        name, master, x, y, orient = match.groups()
+        if master not in sizes:
+            sys.exit(f"{path}: no size for {master}")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = float(x) / units, float(y) / units
+        cells[name] = (master, (left, bottom, left + width, bottom + height))
+    return die, cells
+
+
+# Windows that a cell overlaps, on the clips' grid of the die
+def cell_windows(box, die, columns, rows):
+    pitch_x = (die[2] - die[0]) / columns
+    pitch_y = (die[3] - die[1]) / rows
+    first_c = max(0, int((box[0] - die[0]) // pitch_x))
+    last_c = min(columns - 1, int((box[2] - die[0] - 1e-6) // pitch_x))
+    first_r = max(0, int((box[1] - die[1]) // pitch_y))
+    last_r = min(rows - 1, int((box[3] - die[1] - 1e-6) // pitch_y))
+    return {(c, r) for c in range(first_c, last_c + 1) for r in range(first_r, last_r + 1)}
+
+
+def point_window(x, y, die, columns, rows):
+    column = min(columns - 1, int((x - die[0]) // ((die[2] - die[0]) / columns)))
+    row = min(rows - 1, int((y - die[1]) // ((die[3] - die[1]) / rows)))
+    return (column, row)
+
+
+FILL_PATTERN = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
+
+# {window: kind}: "logic" where a cell other than fill, taps or a macro overlaps it, "fill" where
+# only fill and taps do; windows under macros alone are left out
+def classify(def_path, lefs, macros, columns, rows):
+    die, cells = read_def(def_path, read_sizes(lefs))
+    kinds = {}
+    for master, box in cells.values():
+        if master in macros:
+            continue
+        kind = "fill" if FILL_PATTERN.match(master) else "logic"
+        for window in cell_windows(box, die, columns, rows):
+            if kinds.get(window) != "logic":
+                kinds[window] = kind
+    return die, cells, kinds
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="NAME=DRC_FOLDER, one for each seed")
     parser.add_argument("--json", help="write the draws to this file")
+    parser.add_argument("--def", dest="def_file",
+                        help="the layout's DEF: the windows that hold cells are the ones to draw")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files with the cells' sizes")
+    parser.add_argument("--macro", action="append", default=[], help="a macro master, which holds no cell")
+    parser.add_argument("--since", help="an earlier DEF: the windows to draw are then those of the cells other than fill and taps"
+                        " that it does not hold, by origin")
     args = parser.parse_args()
 
     draws = {}
@@ -130,14 +219,38 @@ def main():
 
     total = columns * rows
     chosen, covered = cover(draws, total)
-    missing = sorted({(c, r) for c in range(columns) for r in range(rows)} - covered)
+    targets = {(c, r) for c in range(columns) for r in range(rows)}
     print(f"cover: {' '.join(chosen)} gives {len(covered)} of {total}")
+    result = {"draws": table, "cover": chosen}
+    if args.def_file:
+        die, cells, kinds = classify(args.def_file, args.lef, set(args.macro), columns, rows)
+        targets = set(kinds)
+        logic = {w for w, k in kinds.items() if k == "logic"}
+        print(f"windows with cells: {len(targets)} of {total}, {len(logic)} of them with logic cells")
+        print("without cells: " + " ".join(f"({c},{r})" for c, r in sorted(set(
+            (c, r) for c in range(columns) for r in range(rows)) - targets)))
+        result["cell_windows"] = sorted(targets)
+        if args.since:
+            old = set(read_def(args.since, read_sizes(args.lef))[1])
+            new = {w for name, (master, box) in cells.items()
+                   if name not in old and master not in args.macro and not FILL_PATTERN.match(master)
+                   for w in [point_window(box[0], box[1], die, columns, rows)]}
+            print(f"windows of cells not in {args.since}, by origin: "
+                  + " ".join(f"({c},{r})" for c, r in sorted(new)))
+            missed = sorted(new - covered)
+            print(f"of them drawn: {len(new) - len(missed)} of {len(new)}"
+                  + ("; not drawn: " + " ".join(f"({c},{r})" for c, r in missed) if missed else ""))
+            result["new_windows"] = sorted(new)
+            targets = new
+    missing = sorted(targets - covered)
+    print(f"drawn: {len(targets & covered)} of {len(targets)} windows to draw")
     if missing:
         print("missing: " + " ".join(f"({c},{r})" for c, r in missing))
+    result["missing"] = missing
 
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump({"draws": table, "cover": chosen, "missing": missing}, handle, indent=1)
+            json.dump(result, handle, indent=1)
 
     return 0 if not missing else 1
 
