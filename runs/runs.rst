@@ -248,3 +248,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 29,676
      - 4,187.5
      - 021-grade-grid-fix.rst
+   * - 023
+     - 944975a with a trial change to eco.tcl (run 021's build folder)
+     - trial: a delay cell on each hold endpoint that the ECO's repair left under its margin; the worst hold at FF is set by a clock net that the ECO routes again, and the change was dropped
+     - +8.6
+     - 0
+     - +6.0 SS, +0.3 FF
+     - 0
+     - 
+     - 
+     - 
+     - 023-grade-hold-at-ff.rst
