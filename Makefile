@@ -61,14 +61,17 @@ release_defs:
 release_check: release_defs release_check_cases
 	sha256sum --check --strict $(RELEASE_HASHES)
 
-# A list whose first hash is changed in one digit must fail.
-release_check_cases:
+# A list whose first hash is changed in one digit must fail on that hash, with both DEFs there, so
+# that a missing file ("FAILED open or read") does not count.
+release_check_cases: release_defs
 	mkdir -p $(BUILD)/release_check
 	sed '1{s/^0/1/;t;s/^./0/}' $(RELEASE_HASHES) > $(BUILD)/release_check/final_def_changed.sha256
 	! cmp -s $(RELEASE_HASHES) $(BUILD)/release_check/final_def_changed.sha256
 	@if sha256sum --check --strict $(BUILD)/release_check/final_def_changed.sha256 > $(BUILD)/release_check/final_def_changed.log 2>&1; \
 		then echo "final_def_changed: the check passed a bad list"; exit 1; fi
-	grep -F ': FAILED' $(BUILD)/release_check/final_def_changed.log
+	grep -E ': FAILED$$' $(BUILD)/release_check/final_def_changed.log
+	@if grep -F 'FAILED open or read' $(BUILD)/release_check/final_def_changed.log; then \
+		echo "final_def_changed: a final DEF is missing"; exit 1; fi
 	@echo "final_def_changed: failed as it must"
 
 release_signoff:

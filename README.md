@@ -156,6 +156,7 @@ The core's height is 1.1991 times its width. The utilization measured on it is 4
 | `make release_signoff`, `release_views` | release 1.2's sign-off and views, as release 1.2 built them (`make -f releases/1.1/Makefile signoff_base` and `views_base` serve release 1.1) |
 | `make retime_release` | release 1.2's final layout timed under the grade's constraints at SS and FF, with the failing endpoints counted by class of path |
 | `make clock_figures`, `ir_estimate` | insertion delay, skew and SRAM clock lead on the final layout, one corner a session (tools/clock_figures.tcl); the static IR estimate at TT on the placed database (flow/scripts/ir_estimate.tcl) |
+| `make drc_draws` | signoff's drc check for each seed of `DRC_SEEDS`, each in its own folder, and the windows that hold cells and that no draw checked, with the whole sign-off's default draw (tools/drc_windows.py); fails on a failing draw or a window left |
 | `make checks` | scan shift through every chain, scan-input timing in func and shift, four-state reset, GDS layers, SLVT share, the floorplan check and the router's DRC check, on `CHECKS_ODB` (the grade's placed design by default) |
 | `make ci` | the test command below |
 
