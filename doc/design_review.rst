@@ -133,7 +133,7 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - The mainline rtl/, tb/ and model/ move to release 1.2's function while the flow settings, the SDC, the design JSON (with the synthesis clock) and the stage scripts stay shared. Release 1.1 is then synthesized with PROGRESS in it or at 833 ps, or the patches no longer apply, and any edit for the grade changes release 1.1's final DEF (0ad78c...), so release 1.2's ECO starts from another database. Release 1.2's own final DEF has no recorded hash.
      - high
      - releases/1.1 holds release 1.1's sources, design JSON, SDC, stage settings and scripts, with release 1.2's ECO, as one set that the grade never edits. The grade has its own design JSON, SDC, settings and build folder. ``make release_check`` rebuilds both releases and checks their final DEFs against releases/final_def.sha256.
-     - ``make release_check`` in a fresh clone: both final DEFs equal to the recorded hashes (run 020, and again in run 021)
+     - ``make release_check`` in a fresh clone: both final DEFs equal to the recorded hashes (run 020, and again in runs 021 and 022)
    * - G2
      - cmd_desc to the queue's ready register used 378 ps of 415 ps at 943 ps with all its cells SLVT, so it fails by about 15 ps at 833 ps (363 ps). Registering the descriptor and checking it a cycle later moves the error event back one edge: a bad descriptor accepted three core edges before a W1C on clk_cfg edge e then sets the flag on e, after the clear, and the error race reads 1 where the interface gives 0.
      - medium
@@ -148,9 +148,9 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - The floorplan check held utilization at floorplan to 48% within 0.5% while the outline is fixed. The band ends about 52 um2 above release 1.1's cells, and one 512-bit register stage adds about 149 um2 (49.5%), so CI fails, and the tempting fix, a larger core, breaks the drop-in.
      - medium
      - For the grade, the check holds the outline, each SRAM's origin, the channels and the pin sides, and records utilization as a figure.
-     - the floorplan check and its cases (floorplan_sram_shifted added) in CI on the grade's placement, and signoff frozen (outline, pins, pin order: 0 changes in run 019)
+     - the floorplan check and its cases (floorplan_sram_shifted added) in CI on the grade's placement, and signoff frozen (outline, pins, pin order: 0 changes in runs 019, 021 and 022)
    * - G5
      - Scaled to the grade's switching power, release 1.2's 1.95% drop on VSS is about 2.21%, which leaves about 5.6 mW. The plan credited the margin's loss to SLVT leakage (0.1 to 0.4 mW at TT), where upsizing during closure is what spends it.
      - low
      - Drop is estimated at placement with the grade's activity, and the grid gets more M6 and M7 share over the VSS hot spot beside the SRAM field if the estimate calls for it.
-     - signoff ir on the grade. The placed estimate read about 2.2% and did not call for a change, but sign-off of run 019 read 2.77% on VSS at a cluster of clock buffers under the south SRAM row, whose rail had no via stack at the halo's edge. The fix is in the SRAM grid's halo, not the M6 and M7 share (ERFT-AUT plan, The 1,200 MHz grade), and run 021 read 2.12%
+     - signoff ir on the grade. The placed estimate read about 2.2% and did not call for a change, but sign-off of run 019 read 2.77% on VSS at a cluster of clock buffers under the south SRAM row, whose rail had no via stack at the halo's edge. The fix is in the SRAM grid's halo, not the M6 and M7 share (ERFT-AUT plan, The 1,200 MHz grade), and runs 021 and 022 read 2.12%

@@ -68,6 +68,8 @@ Views
 
 The 1,200 MHz grade is handed over from build/erft_aut_1200, written by ``make views``. Release 1.2 is handed over from build/progress/erft_aut (``make release_views``) and release 1.1 from build/erft_aut (``make -f releases/1.1/Makefile views_base``), each with the same files as the table below. The grade's and release 1.2's ports, pins and outline are release 1.1's, which signoff's frozen checks hold, so a cluster floorplan for release 1.1 takes any of them unchanged.
 
+The grade's worst hold slack at FF inside the block is +0.3 ps beyond the 8 ps hold uncertainty (release 1.3, run 022), on a scan path from a capture register to the exit network, where release 1.2 keeps +8.0 ps. A top's flat timing can read hold inside a block a few ps worse than the block's own timing, so the top should time this block flat at FF at least once.
+
 .. list-table::
    :header-rows: 1
 

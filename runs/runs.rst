@@ -248,6 +248,17 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 29,676
      - 4,187.5
      - 021-grade-grid-fix.rst
+   * - 022
+     - 0cbfacf (fresh clone), tag v1.3
+     - release 1.3: make -j3 to GDS, sign-off, own checks and views of the grade, with releases 1.1 and 1.2 rebuilt beside it; the same final DEF as run 021; DRC drawn on every window with cells
+     - +9.2
+     - 0
+     - +6.0 SS, +0.3 FF
+     - 0
+     - drc pass on the default draw and 20 seeds, routing check tool row; ir 2.12% on VSS
+     - 29,676
+     - 4,187.5
+     - 022-release-1.3-make.rst
    * - 023
      - 944975a with a trial change to eco.tcl (run 021's build folder)
      - trial: a delay cell on each hold endpoint that the ECO's repair left under its margin; the worst hold at FF is set by a clock net that the ECO routes again, and the change was dropped

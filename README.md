@@ -1,18 +1,23 @@
 # ERFT-AUT
 
-ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permutes an RNS limb of 65,536 residues of 64 bits, moving slot i to slot g*i + (g-1)/2 mod N for an odd g, in two passes of 8,192 beats of 512 bits. Each pass is a lane permutation (a five-level Benes network), an 8x8 tile transpose through eight 128x64 SRAMs with skewed addressing, and a second lane permutation. The block is implemented flat as `erft_aut` on ASAP7 with M8 and M9 removed, at 943 ps (1.06 GHz). Release 1.2 adds the PROGRESS register, put into release 1.1's routed layout by a placement ECO. Release 1.3, in work, adds `erft_aut_1200`, a grade of the same block at 833 ps (1.20 GHz), built from RTL in the same outline and pins.
+ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permutes an RNS limb of 65,536 residues of 64 bits, moving slot i to slot g*i + (g-1)/2 mod N for an odd g, in two passes of 8,192 beats of 512 bits. Each pass is a lane permutation (a five-level Benes network), an 8x8 tile transpose through eight 128x64 SRAMs with skewed addressing, and a second lane permutation. The block is implemented flat as `erft_aut` on ASAP7 with M8 and M9 removed, at 943 ps (1.06 GHz). Release 1.2 adds the PROGRESS register, put into release 1.1's routed layout by a placement ECO. Release 1.3 adds `erft_aut_1200`, a grade of the same block at 833 ps (1.20 GHz), built from RTL in the same outline and pins.
 
-<img src="runs/excerpts/final_small.png" width="300" alt="Routed erft_aut: two rows of four SRAMs at the centre, entry logic west, exit logic east">
+<img src="runs/excerpts/021_final_small.png" width="300" alt="Routed erft_aut_1200: two rows of four SRAMs at the centre, entry logic west, exit logic east">
 
-The picture is release 1.2's final layout from run 018, drawn by flow/scripts/layout_image.py: the SRAM field at the centre, the entry logic on the west side and the exit logic on the east. runs/excerpts/018_eco_cells.png, drawn by the same script with --new-since, shows the cells that the ECO added: the count in the channel between banks 2 and 3 of the north row, the read and write decode under the AXI4-Lite pins on the north edge, and hold buffers.
+The picture is release 1.3's final layout, the 1,200 MHz grade, drawn by flow/scripts/layout_image.py from run 021's database, which run 022 repeated: the SRAM field at the centre, the entry logic on the west side and the exit logic on the east. runs/excerpts/final_small.png is release 1.2's final layout from run 018. runs/excerpts/018_eco_cells.png, drawn by the same script with --new-since, shows the cells that the ECO added: the count in the channel between banks 2 and 3 of the north row, the read and write decode under the AXI4-Lite pins on the north edge, and hold buffers.
 
-## Release 1.3: the 1,200 MHz grade (in work)
+## Release 1.3: the 1,200 MHz grade
 
-The grade runs clk_core at 833 ps and clk_cfg at 1,666 ps at SS, for clusters of the faster bin. It has release 1.2's function (PROGRESS included), ports, pin shapes and pin order, outline and eight SRAMs, and its own synthesis, placement, clock tree and routing (doc/plan.rst, The 1,200 MHz grade; review rows G1 to G5). The mainline rtl/, tb/, model/, constraints/ and flow/ build it, into build/erft_aut_1200, and signoff/erft_aut_1200.toml signs it off with the locked limits. Releases 1.1 and 1.2 are built from releases/1.1, which the grade never edits, and `make release_check` shows it by their final DEFs' hashes (run 020).
+Release 1.3 is commit 0cbfacf, tag v1.3. Its figures come from run 022: `make -j3` in a fresh clone of that commit, with an empty build folder, which built the grade from RTL to GDS, signed it off, ran the own checks and wrote the views, and rebuilt releases 1.1 and 1.2 beside it with their recorded final DEF hashes (exit 0, 152 minutes). The commits after 0cbfacf add `make drc_draws`, make the release check's bad-input case wait for both DEFs, and change documents and records; the grade's sources, constraints and stages are as at the tag.
 
-Release 1.3 has no release commit yet. The figures below are from run 021: the grade built by `make -j3` in a fresh clone of commit 5e19857, whose ECO stage then stopped on a flow fault (the repair left two nets without wires), with that stage and the ones after it run again from the same build folder in a clone of bb11dff, which fixes it. The sign-off ended with SIGNOFF OPEN: 28 checks passed, and the routing check stands open as a tool row in signoff/pending. Run 019, the first build, failed on IR drop; d6120fe fixed the grid for it. The block is not signed off: only SIGNOFF PASS is.
+The grade, `erft_aut_1200`, runs clk_core at 833 ps and clk_cfg at 1,666 ps at SS, for clusters of the faster bin. It is a drop-in for release 1.2: the same function (PROGRESS included), ports, pin shapes and pin order, outline and eight SRAMs, with its own synthesis, placement, clock tree and routing (doc/plan.rst, The 1,200 MHz grade; review rows G1 to G5). The mainline rtl/, tb/, model/, constraints/ and flow/ build it into build/erft_aut_1200, and signoff/erft_aut_1200.toml signs it off with the locked limits. The sign-off ended with SIGNOFF OPEN: 28 checks passed, and the routing check stands open as a tool row in signoff/pending. The block is not signed off: only SIGNOFF PASS is.
 
-| Target | Specification | Measured (run 021) |
+How to build each release from this checkout:
+
+- The grade (release 1.3): `make` builds it and signs it off, writes its views and rebuilds releases 1.1 and 1.2 for `release_check`; `make gds`, `make signoff` and `make views` build parts of it.
+- Release 1.2 (and 1.1 under it): `make release_defs` builds both from releases/1.1 into build/erft_aut and build/progress, and `make release_check` compares their final DEFs with releases/final_def.sha256. `make release_signoff` and `make release_views` give release 1.2's sign-off and views.
+
+| Target | Specification | Measured (run 022) |
 |---|---|---|
 | clk_core setup at SS | 833 ps, 28 ps uncertainty, 5% derate | +9.2 ps (signoff), dout_ready to the PROGRESS count |
 | Hold at SS, TT and FF | 8 ps uncertainty | +6.0, +3.3, +0.3 ps in func and shift (signoff) |
@@ -24,24 +29,25 @@ Release 1.3 has no release commit yet. The figures below are from run 021: the g
 | First-beat latency, limb | at most 16 cycles; 16,418 cycles | 15 cycles (pipeline of release 1.2); 16,416 cycles |
 | Power | 2.27 mW for each SRAM | 42.97 mW at TT on the workload |
 | Static IR drop | at most 2.5% per rail | 1.48% VDD, 2.12% VSS |
-| SLVT share | at most 32% of cells | 4.3% |
+| SLVT share | at most 32% of cells | 4.3% (1,285 of 29,676 cells) |
 | Cells | at most 51,000 (locked limit) | 25,504 synthesized, 23,793 logic cells, 29,676 placed |
 | Utilization | a figure | 48.32% at floorplan, 56.4% on the final layout |
 | Drop-in | ports, pins, pin order, outline of release 1.2 | frozen passed with 0 changes against release 1.2's final database |
 | Equivalence | final = synthesis = RTL | equiv and rtl passed |
+| DRC | no class of error beyond a stock block's | every window that holds cells drawn and passing: the default draw and 20 seeds (runs/022) |
+| Router violations | none | 0 after the route and ECO stages; route_drc 0 markers on the final layout |
 | Coverage, mutants | 90%; 85% and 70% | 100% of 322 lines and 161 branches; 30 of 30 and 20 of 20 on the default draw and seeds 1 and 3, 29 of 30 and 20 of 20 on seed 2 (runs/019) |
-| Views | read back within a stated tolerance | SDC equal to the constraints; Liberty within 2.0 ps of the flat block (0 to +1.5 ps) |
+| Scan | every flop in a chain | 5,177 flops in 8 chains, shifted in simulation |
+| Views | read back within a stated tolerance | SDC equal to the constraints; Liberty within 2.0 ps of the flat block (+0.2 to +1.5 ps over the 48 port checks) |
 
-runs/excerpts/021_final_small.png is run 021's final layout, drawn by flow/scripts/layout_image.py.
+runs/excerpts/021_final_small.png is the final layout, drawn by flow/scripts/layout_image.py from run 021's database, whose final DEF run 022 repeated byte for byte.
 
-Closed in run 021: every sign-off check but the routing tool row, IR drop included; the own checks on the final layout with their bad-input cases; the views written and read back; releases 1.1's and 1.2's final DEFs rebuilt in the same make with their recorded hashes.
+Closed in run 022: every sign-off check but the routing tool row, IR drop included; the frozen drop-in check; the own checks on the final layout with their bad-input cases; the views written and read back; releases 1.1's and 1.2's final DEFs rebuilt in the same make with their recorded hashes; DRC drawn on every window of the grade's layout that holds cells, and on all 17 windows that hold release 1.2's ECO cells.
 
 Open:
 
-- The release build: a `make` in a fresh clone at a release commit, the tag, and the release section's figures from it.
-- Hold at FF is +0.3 ps in sign-off, where the ECO's repair aims at 8 ps (+2.7 ps in run 019). The route attempts after the repair took the margin.
-- The routing tool row, as in releases 1.1 and 1.2. signoff 1.6d, tried again on the grade, stops with DRT-0233.
-- DRC was drawn on the default windows only on the grade's layout. On release 1.2's layout the default draw and seeds 307 and 310 drew 14 of the 17 windows that hold the ECO's cells; (0,12) and (6,12) were not drawn, and (7,11) was drawn by none of 51 draws (runs/021).
+- Hold at FF is +0.3 ps in sign-off, where the ECO's repair aims at 8 ps. The ECO routes a slow clock leaf of bank 0's capture clock again after its repair has timed hold on the old wires, and the launch at g_bank[0].capture[36] comes 9.6 ps earlier (runs/023). A delay cell on each endpoint that the repair left under its margin did not reach that path, and was dropped. A fix needs hold timed after the clock nets have their new routes.
+- The routing tool row, as in releases 1.1 and 1.2. signoff 1.6d, tried again in run 022, stops with DRT-0233.
 - Seed 2's mutant 28 survives on the grade's RTL, as on release 1.2's: it moves DONE's bits 31:16, which shows only past 65,535 completions.
 
 ## Release 1.2 targets and results
@@ -83,6 +89,7 @@ A tag is not kept in every clone, so each release is named by its commit too.
 | 1.0 | v1.0 | 8a9d6c2 | 012 | first signed-off layout (SIGNOFF OPEN, routing tool row); the ECO stage routed every signal wire again |
 | 1.1 | v1.1 | 1d9e3da | 016 | the ECO stage routes only the nets that its repair changed |
 | 1.2 | v1.2 | fc1e2a7 | 018 (017 for the trials) | the PROGRESS register, put into release 1.1's layout by a placement ECO |
+| 1.3 | v1.3 | 0cbfacf | 022 (019 to 021 and 023 for the trials) | the 1,200 MHz grade erft_aut_1200, built from RTL in release 1.2's outline and pins |
 
 ## Release 1.2
 
@@ -110,7 +117,7 @@ Open:
 - Mutant 28 of seed 2 survives. It moves DONE's bits 31:16 to the ERROR word, which shows only once DONE passes 65,535, about 5.4e8 cycles of traffic, far beyond the bench's 40 s (runs/017).
 - Release 1.1's survivor, mutant 22 of seed 2, moves DONE's bits 31:7 and shows from 128 completions. Release 1.2's bench reaches 139 and fails on that change in its bits 15:7 (runs/017), but release 1.1's bench (releases/1.1/tb) does not, so the mutant still survives there.
 - The bench allows any bits of PROGRESS, and zeros, on a read accepted on the edge after which rst_core_n was asserted, where the interface gives the count itself. That check is looser than the specification.
-- DRC over the whole die was drawn on the default windows only for release 1.2's layout. Run 013's seeds were not drawn again.
+- DRC over the whole die. On release 1.2's layout the default draw and seeds 305, 307, 310, 311 and 340 drew and passed all 17 windows that hold the ECO's cells, and 98 of the die's 143 windows in all (runs/022). The other windows were not drawn on this layout; run 016's draws checked 141 of the 143 on release 1.1's, before the ECO rerouted 235 nets.
 - Setup at SS fell from +32.5 ps to +20.5 ps in sign-off, on the new path from dout_ready to the count, whose cells lie about 60 um from the port.
 
 ## Release 1.1
