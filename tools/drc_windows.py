@@ -1,8 +1,8 @@
 # The windows of signoff's drc draws. Each draw writes one GDS clip for each window that it checks;
-# the clips are mapped to the die's grid of windows, and a greedy cover over the draws names the
-# fewest that draw the most windows. With --def, the windows to draw are those that hold cells;
-# with --since as well, those that hold cells new since an earlier layout. It exits with 1 while a
-# window to draw is left.
+# the clips are mapped to the die's grid of windows, and a greedy cover over the draws picks a short
+# list of them that together draw every window that any of them draws. With --def, the windows to
+# draw are those that hold cells; with --since as well, those that hold cells new since an earlier
+# layout. It exits with 1 while a window to draw is left.
 import argparse
 import glob
 import json
