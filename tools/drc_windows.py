@@ -172,8 +172,8 @@ FILL_PATTERN = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 # {window: kind}: "logic" where a cell other than fill, taps or a macro overlaps it, "fill" where
 # only fill and taps do; windows under macros alone are left out
-def classify(def_path, lefs, macros, columns, rows):
-    die, cells = read_def(def_path, read_sizes(lefs))
+def classify(def_path, sizes, macros, columns, rows):
+    die, cells = read_def(def_path, sizes)
     kinds = {}
     for master, box in cells.values():
         if master in macros:
@@ -219,19 +219,20 @@ def main():
 
     total = columns * rows
     chosen, covered = cover(draws, total)
-    targets = {(c, r) for c in range(columns) for r in range(rows)}
+    windows = {(c, r) for c in range(columns) for r in range(rows)}
+    targets = windows
     print(f"cover: {' '.join(chosen)} gives {len(covered)} of {total}")
     result = {"draws": table, "cover": chosen}
     if args.def_file:
-        die, cells, kinds = classify(args.def_file, args.lef, set(args.macro), columns, rows)
+        sizes = read_sizes(args.lef)
+        die, cells, kinds = classify(args.def_file, sizes, set(args.macro), columns, rows)
         targets = set(kinds)
         logic = {w for w, k in kinds.items() if k == "logic"}
         print(f"windows with cells: {len(targets)} of {total}, {len(logic)} of them with logic cells")
-        print("without cells: " + " ".join(f"({c},{r})" for c, r in sorted(set(
-            (c, r) for c in range(columns) for r in range(rows)) - targets)))
+        print("without cells: " + " ".join(f"({c},{r})" for c, r in sorted(windows - targets)))
         result["cell_windows"] = sorted(targets)
         if args.since:
-            old = set(read_def(args.since, read_sizes(args.lef))[1])
+            old = set(read_def(args.since, sizes)[1])
             new = {w for name, (master, box) in cells.items()
                    if name not in old and master not in args.macro and not FILL_PATTERN.match(master)
                    for w in [point_window(box[0], box[1], die, columns, rows)]}
