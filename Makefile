@@ -1,22 +1,23 @@
 FLOW_HOME ?= /opt/orfs/flow
 
-# Plain make builds the 1,200 MHz grade to GDS, signs it off and writes its hand-off views, and
-# rebuilds releases 1.1 and 1.2 to check their final layouts against the recorded ones.
+# Plain make builds release 1.4, the 1,200 MHz grade with spare cells, to GDS, signs it off and
+# writes its hand-off views, and rebuilds releases 1.1, 1.2 and 1.3 to check their final layouts
+# against the recorded ones.
 .DEFAULT_GOAL := all
 PYTHON ?= python3
 BUILD := $(CURDIR)/build
 GRADE := erft_aut_1200
+WORK_HOME := $(BUILD)/$(GRADE)_spares
 
 # PLATFORM
 # The grade keeps a platform copy of its own, since the releases' build writes build/platform.
-PLATFORM_DIR := $(BUILD)/$(GRADE)/platform/asap7
+PLATFORM_DIR := $(WORK_HOME)/platform/asap7
 
 .PHONY: platform
 platform:
 	$(PYTHON) flow/platform/setup_platform.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM_DIR)
 
 # SYNTHESIS
-WORK_HOME := $(BUILD)/$(GRADE)
 ORFS_RESULTS := $(WORK_HOME)/results/asap7/erft_aut/base
 SYNTH_NETLIST := $(WORK_HOME)/synth/1_2_yosys.v
 
@@ -58,12 +59,12 @@ RELEASE_HASHES := releases/final_def.sha256
 release_defs:
 	$(RELEASE_MAKE) progress_gds
 
-release_check: release_defs release_check_cases
+release_check: release_defs release_13 release_check_cases
 	sha256sum --check --strict $(RELEASE_HASHES)
 
 # A list whose first hash is changed in one digit must fail on that hash, with both DEFs there, so
 # that a missing file ("FAILED open or read") does not count.
-release_check_cases: release_defs
+release_check_cases: release_defs release_13
 	mkdir -p $(BUILD)/release_check
 	sed '1{s/^0/1/;t;s/^./0/}' $(RELEASE_HASHES) > $(BUILD)/release_check/final_def_changed.sha256
 	! cmp -s $(RELEASE_HASHES) $(BUILD)/release_check/final_def_changed.sha256
@@ -79,6 +80,26 @@ release_signoff:
 
 release_views:
 	$(RELEASE_MAKE) views
+
+# RELEASE 1.3
+# Release 1.3 is built by its own Makefile from its release commit, which git archive writes to
+# build/release_1.3/src, into build/release_1.3. Its final database is release 1.4's frozen start,
+# and its final DEF must equal the recorded one.
+RELEASE_13_COMMIT := 0cbfacfaeba185b23247f5cba21bb9856fea7e69
+RELEASE_13_SRC := $(BUILD)/release_1.3/src
+RELEASE_13_MAKE = $(MAKE) --no-print-directory -C $(RELEASE_13_SRC) BUILD=$(BUILD)/release_1.3
+
+.PHONY: release_13 release_13_src
+release_13_src:
+	@if [ "$$(cat $(RELEASE_13_SRC)/.commit 2>/dev/null)" != "$(RELEASE_13_COMMIT)" ]; then \
+		rm -rf $(RELEASE_13_SRC) && mkdir -p $(RELEASE_13_SRC) \
+		&& git archive $(RELEASE_13_COMMIT) | tar -x -C $(RELEASE_13_SRC) \
+		&& echo $(RELEASE_13_COMMIT) > $(RELEASE_13_SRC)/.commit \
+		|| { echo "release_13: cannot write commit $(RELEASE_13_COMMIT) to $(RELEASE_13_SRC)"; rm -rf $(RELEASE_13_SRC); exit 1; }; \
+	fi
+
+release_13: release_13_src
+	$(RELEASE_13_MAKE) gds
 
 # RELEASE 1.2 AT THE GRADE'S CLOCKS
 # Release 1.2's final layout and parasitics timed under the grade's constraints, with each failing
@@ -157,8 +178,40 @@ drc_draws: platform
 			$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef)) > $(DRC_DIR)/windows.txt; \
 		status=$$?; cat $(DRC_DIR)/windows.txt; exit $$status
 
+# SPARE PICTURE
+# The final layout's cell outlines with every spare cell drawn over them
+.PHONY: spare_image
+spare_image:
+	$(MAKE) --no-print-directory layout_image DATABASE=$(basename $(FINAL_ODB)).def IMAGE=$(WORK_HOME)/final/spares.png \
+		LAYOUT_IMAGE_ARGS="--mark ^spare_"
+
+# METAL-ONLY TRIAL
+# On a copy of release 1.4's final database, flow/scripts/metal_eco.tcl moves the command queue's
+# ready register and three gates of its logic onto the spares of group N10 in metal alone, and
+# only the changed nets are routed again, over the others' wires. The result is judged by
+# signoff/erft_aut_1200_metal_trial.toml (frozen with base_layers, equiv and rtl), route_drc and
+# the GDS layer check. It is not released.
+TRIAL_DIR := $(WORK_HOME)/metal_trial
+TRIAL_DEF := $(TRIAL_DIR)/final.def
+METAL_ECO_SETTINGS = METAL_ECO_REGISTER='u_cmd_queue.ready_reg$$_SDFF_PN1_' METAL_ECO_GROUP=N10 METAL_ECO_GATES=3
+
+$(TRIAL_DEF): $(FINAL_GDS) $(ROUTE_TECH_LEF) flow/scripts/metal_eco.tcl
+	rm -rf $(@D)
+	$(call run_stage,metal_eco,$(call eco_files,$(@D)) $(METAL_ECO_SETTINGS) METAL_ECO_ODB=$(FINAL_ODB) \
+		ECO_ROUTE_NETS=$(@D)/route_nets_1.txt $(OPENROAD_RUN),^metal eco)
+	$(call eco_route_loop)
+	$(call run_stage,final,ECO_DEF=$(@D)/spliced.def FINAL_ODB=$(@D)/final.odb $(OPENROAD_RUN),^([Tt]otal wire|[Ww]ire length|setup|hold))
+	$(PNR_PYTHON) flow/scripts/eco_splice.py held --routed $(basename $(FINAL_ODB)).def --eco $@ --nets $(@D)/routed_nets.txt \
+		|| { rm -f $@; exit 1; }
+	$(call write_gds,$@,$(@D)/final.gds)
+
+.PHONY: metal_trial
+metal_trial: $(TRIAL_DEF)
+	signoff run signoff/$(GRADE)_metal_trial.toml --only frozen,equiv,rtl --out $(BUILD)/signoff/$(GRADE)_metal_trial -j $(CI_CORES)
+	$(MAKE) --no-print-directory route_drc gds_layers CHECKS_ODB=$(TRIAL_DIR)/final.odb CHECKS_GDS=$(TRIAL_DIR)/final.gds
+
 # CONTINUOUS INTEGRATION
-SIGNOFF_CONFIG := signoff/$(GRADE).toml
+SIGNOFF_CONFIG := signoff/$(GRADE)_spares.toml
 CI_CORES ?= 8
 
 .PHONY: model_check function_check early_check ci
@@ -168,10 +221,10 @@ model_check:
 	! $(PYTHON) model/aut_model.py --fault > $(WORK_HOME)/model_fault.log 2>&1
 
 function_check: platform
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(GRADE)-function -j $(CI_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(GRADE)_spares-function -j $(CI_CORES)
 
 early_check: $(PLACE_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff/$(GRADE)-early -j $(CI_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff/$(GRADE)_spares-early -j $(CI_CORES)
 
 # Releases 1.1 and 1.2 keep their function checks.
 .PHONY: release_function_check
@@ -179,26 +232,27 @@ release_function_check:
 	$(RELEASE_MAKE) model_check function_check progress_model_check progress_function_check
 
 CI_STEPS := release_function_check model_check function_check place floorplan_check floorplan_check_cases \
-	stage_check_cases scan_shift xprop design_figures checks_cases early_check
+	stage_check_cases scan_shift xprop design_figures spare_check checks_cases early_check
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 -include signoff/checks.mk
+-include signoff/spares.mk
 
 # SIGN-OFF
 # The grade from the netlist to GDS, the whole signoff run, and the project's own checks on the
 # final layout with their bad-input cases. Every step runs, and the target fails if the signoff
 # verdict is FAIL or ERROR or if any own check fails. SIGNOFF OPEN, with every miss in
 # signoff/pending, passes.
-SIGNOFF_OUT := $(BUILD)/signoff/$(GRADE)
+SIGNOFF_OUT := $(BUILD)/signoff/$(GRADE)_spares
 SIGNOFF_STEPS := signoff_run checks checks_cases floorplan_check_cases
 
 .PHONY: all signoff views
 all: signoff views release_check
 
-# The frozen check's start is release 1.2's final database.
-signoff: $(FINAL_GDS) release_defs
+# The frozen check's start is release 1.3's final database.
+signoff: $(FINAL_GDS) release_13
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \

@@ -6,6 +6,7 @@ ifeq ($(strip $(PNR_VT)),)
 endif
 FLOORPLAN_ODB := $(WORK_HOME)/floorplan/floorplan.odb
 PDN_ODB := $(WORK_HOME)/pdn/pdn.odb
+SPARE_ODB := $(WORK_HOME)/spares/spares.odb
 PLACE_ODB := $(WORK_HOME)/place/place.odb
 CTS_ODB := $(WORK_HOME)/cts/cts.odb
 GRT_ODB := $(WORK_HOME)/grt/grt.odb
@@ -29,7 +30,7 @@ fast_cell_libs = $(foreach vt,$(PNR_VT),$(foreach family,$(FAST_LIB_FAMILIES), \
 
 # Each stage's script gets its settings in the environment.
 PNR_ENV = $(PNR_BASE_ENV) $(PNR_SETTINGS)
-PNR_SETTINGS = $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) \
+PNR_SETTINGS = $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SPARE_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) \
 	$(ROUTE_SETTINGS) $(ECO_SETTINGS)
 PNR_BASE_ENV = \
 	NUM_CORES=$(PNR_THREADS) \
@@ -53,6 +54,7 @@ PNR_BASE_ENV = \
 	TOP_LAYER=M7 \
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
 	PDN_ODB=$(PDN_ODB) \
+	SPARE_ODB=$(SPARE_ODB) \
 	PLACE_ODB=$(PLACE_ODB) \
 	CTS_ODB=$(CTS_ODB) \
 	GRT_ODB=$(GRT_ODB) \
@@ -146,6 +148,22 @@ $(PDN_ODB): $(STAMP_DIR)/pdn
 	$(call run_stage,pdn,$(OPENROAD_RUN),^(bump|VDD|VSS))
 	$(MAKE) --no-print-directory layout_image DATABASE=$@ IMAGE=$(@D)/pdn.png
 
+# SPARE CELLS
+# Groups of spare cells for fixes in metal alone, placed and fixed ahead of global placement.
+# flow/spares/groups.csv gives each group's centre, threshold voltage and clock.
+SPARE_SETTINGS = \
+	SPARE_GROUPS=flow/spares/groups.csv \
+	SPARE_MAX_SHIFT=5
+
+.PHONY: spares
+spares: $(SPARE_ODB)
+
+$(STAMP_DIR)/spares: $(PDN_ODB) flow/scripts/spares.tcl flow/spares/groups.csv $(PNR_UTIL) $(PLATFORM_STAMP) FORCE
+	$(call stamp,$(SPARE_SETTINGS))
+
+$(SPARE_ODB): $(STAMP_DIR)/spares
+	$(call run_stage,spares,$(OPENROAD_RUN),^spares)
+
 # PLACEMENT
 PLACE_SETTINGS = \
 	PLACE_DENSITY=0.62 \
@@ -156,7 +174,7 @@ PLACE_SETTINGS = \
 .PHONY: place
 place: $(PLACE_ODB)
 
-$(STAMP_DIR)/place: $(PDN_ODB) flow/scripts/place.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
+$(STAMP_DIR)/place: $(SPARE_ODB) flow/scripts/place.tcl $(PNR_UTIL) $(wildcard constraints/*.sdc) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(PLACE_ODB): $(STAMP_DIR)/place
@@ -272,26 +290,28 @@ $(ROUTED_DEF): $(STAMP_DIR)/route
 # with margins over the flow's extraction for sign-off's own. Extraction runs in sessions of its
 # own before and after the repair, since it drops the router's patches from a session's wires, and
 # reads the DEF into the platform's technology, as the final stage does.
-# The repair session lists the nets that it changed, and the clock nets with a pin over
-# ECO_CLOCK_SLEW, and a scratch session routes those alone while it holds every other net's wires
+# The ECO runs in two passes. The clock pass lists the clock nets with a pin over ECO_CLOCK_SLEW,
+# and the repair pass, timed on their new routes, lists the nets that its repair changed. After
+# each list, a scratch session routes those nets alone while it holds every other net's wires
 # as special wires. The new wiring is spliced into the repaired DEF, and the router's checker reads
 # the result. A held net that blocks a new pin, or that a checker's marker names beside a routed
 # net, is listed too, and the route is tried again, up to ECO_ROUTE_ATTEMPTS times. The block is
 # then filled, every net outside the last list must have kept its routed wiring, and no clock pin
-# may read over ECO_CLOCK_SLEW.
+# may read over ECO_CLOCK_SLEW. Hold is aimed at 8 ps at FF. The repair times its new nets on
+# wire-load estimates, which read up to 2.2 ps high against the extraction after the route in run
+# 024, so its margin is 10 ps. Run 024's repair pass needed six route attempts, all that it had.
 ECO_SETTINGS = \
 	ECO_SLEW_MARGIN=10 \
 	ECO_SETUP_MARGIN=5 \
-	ECO_HOLD_MARGIN=8 \
+	ECO_HOLD_MARGIN=10 \
 	ECO_ROUTE_ITERATIONS=8 \
 	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
 	ECO_CLOCK_SLEW=57 \
 	ECO_CHECK_STEP=630
-ECO_ROUTE_ATTEMPTS := 6
+ECO_ROUTE_ATTEMPTS := 10
 ECO_DIR := $(WORK_HOME)/eco
-ECO_FILES = ECO_REPAIRED_DEF=$(ECO_DIR)/repaired.def ECO_SPLICED_DEF=$(ECO_DIR)/spliced.def \
-	ECO_ROUTE_DEF=$(ECO_DIR)/route/eco_route.def
-ECO_ROUTED_NETS := $(ECO_DIR)/routed_nets.txt
+ECO_CLOCK_DIR := $(WORK_HOME)/eco_clock
+ECO_CLOCK_DEF := $(ECO_CLOCK_DIR)/eco.def
 
 # Nets that a functional ECO changed ahead of this stage are routed with the repair's own.
 ECO_EXTRA_NETS ?=
@@ -304,37 +324,57 @@ $(STAMP_DIR)/eco: $(ROUTED_DEF) flow/scripts/eco.tcl flow/scripts/extract.tcl fl
 		$(ECO_EXTRA_NETS) $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
 
-$(ECO_DEF): $(STAMP_DIR)/eco
-	rm -rf $(ECO_DIR)
-	$(call run_stage,extract,EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_SPEF=$(@D)/before.spef \
-		$(OPENROAD_RUN),^(before|slew|setup|hold|clock),before)
-	$(call run_stage,eco,$(ECO_FILES) EXTRACT_SPEF=$(@D)/before.spef ECO_ROUTE_NETS=$(@D)/changed_nets.txt \
-		$(OPENROAD_LONG_RUN),^ECO)
-	LC_ALL=C sort -u $(@D)/changed_nets.txt $(ECO_EXTRA_NETS) > $(@D)/route_nets_1.txt
-	@if [ -s $(@D)/route_nets_1.txt ]; then \
-		attempt=1; \
-		while :; do \
-			list=$(@D)/route_nets_$$attempt.txt; next=$(@D)/route_nets_$$((attempt + 1)).txt; \
-			echo "eco: attempt $$attempt routes $$(wc -l < $$list) nets"; \
-			if $(PNR_ENV) $(ECO_FILES) ECO_ROUTE_NETS=$$list ECO_ROUTE_NETS_NEXT=$$next $(OPENROAD_LONG_RUN) \
-					flow/scripts/eco_route.tcl > $(@D)/eco_route_$$attempt.log 2>&1 \
-				&& $(PNR_PYTHON) flow/scripts/eco_splice.py splice --repaired $(@D)/repaired.def \
-					--routed $(@D)/route/eco_route.def --nets $$list --out $(@D)/spliced.def \
-				&& $(PNR_ENV) $(ECO_FILES) ECO_ROUTE_NETS=$$list ECO_ROUTE_NETS_NEXT=$$next $(OPENROAD_RUN) \
-					flow/scripts/eco_check.tcl > $(@D)/eco_check_$$attempt.log 2>&1; then \
-				grep -E '^eco (route|check):' $(@D)/eco_route_$$attempt.log $(@D)/eco_check_$$attempt.log; break; \
-			fi; \
-			grep -hE '^eco (route|check):|^Error' $(@D)/eco_route_$$attempt.log $(@D)/eco_check_$$attempt.log 2>/dev/null; \
-			if [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ] || [ ! -s $$next ]; then rm -f $@; exit 1; fi; \
-			attempt=$$((attempt + 1)); \
-		done; \
-		cp $(@D)/route_nets_$$attempt.txt $(ECO_ROUTED_NETS); \
-	else \
-		echo "eco: no net changed"; : > $(ECO_ROUTED_NETS); cp $(@D)/repaired.def $(@D)/spliced.def; \
-	fi
-	$(call run_stage,eco_fill,$(ECO_FILES) $(OPENROAD_RUN),^eco fill)
-	$(PNR_PYTHON) flow/scripts/eco_splice.py held --routed $(ROUTED_DEF) --eco $@ --nets $(ECO_ROUTED_NETS) \
-		|| { rm -f $@; exit 1; }
+# $(call eco_pass,INPUT_DEF,PASS,EXTRA_NETS): a pass of the ECO into $(@D) from INPUT_DEF and the
+# database beside it. The clock pass routes the slow clock nets alone; the repair pass then times
+# the layout with their new routes and repairs it.
+define eco_pass
+rm -rf $(@D)
+$(call run_stage,extract,EXTRACT_DEF=$(1) EXTRACT_SPEF=$(@D)/before.spef \
+	$(OPENROAD_RUN),^(before|slew|setup|hold|clock),before)
+$(call run_stage,eco,$(call eco_files,$(@D)) ROUTED_DEF=$(1) ECO_DEF=$@ ECO_PASS=$(2) EXTRACT_SPEF=$(@D)/before.spef \
+	ECO_ROUTE_NETS=$(@D)/changed_nets.txt $(OPENROAD_LONG_RUN),^ECO)
+LC_ALL=C sort -u $(@D)/changed_nets.txt $(3) > $(@D)/route_nets_1.txt
+$(call eco_route_loop)
+$(call run_stage,eco_fill,$(call eco_files,$(@D)) ECO_DEF=$@ $(OPENROAD_RUN),^eco fill)
+$(PNR_PYTHON) flow/scripts/eco_splice.py held --routed $(1) --eco $@ --nets $(@D)/routed_nets.txt \
+	|| { rm -f $@; exit 1; }
+endef
+
+# $(call eco_route_loop): routes the nets of $(@D)/route_nets_1.txt alone over the others' wires,
+# splices them into $(@D)/repaired.def as $(@D)/spliced.def, checks the splice, and tries again
+# with the nets that the check lists, up to ECO_ROUTE_ATTEMPTS times. $(@D)/routed_nets.txt gets
+# the last list.
+define eco_route_loop
+@if [ -s $(@D)/route_nets_1.txt ]; then \
+	attempt=1; \
+	while :; do \
+		list=$(@D)/route_nets_$$attempt.txt; next=$(@D)/route_nets_$$((attempt + 1)).txt; \
+		echo "eco: attempt $$attempt routes $$(wc -l < $$list) nets"; \
+		if $(PNR_ENV) $(call eco_files,$(@D)) ECO_ROUTE_NETS=$$list ECO_ROUTE_NETS_NEXT=$$next $(OPENROAD_LONG_RUN) \
+				flow/scripts/eco_route.tcl > $(@D)/eco_route_$$attempt.log 2>&1 \
+			&& $(PNR_PYTHON) flow/scripts/eco_splice.py splice --repaired $(@D)/repaired.def \
+				--routed $(@D)/route/eco_route.def --nets $$list --out $(@D)/spliced.def \
+			&& $(PNR_ENV) $(call eco_files,$(@D)) ECO_ROUTE_NETS=$$list ECO_ROUTE_NETS_NEXT=$$next $(OPENROAD_RUN) \
+				flow/scripts/eco_check.tcl > $(@D)/eco_check_$$attempt.log 2>&1; then \
+			grep -E '^eco (route|check):' $(@D)/eco_route_$$attempt.log $(@D)/eco_check_$$attempt.log; break; \
+		fi; \
+		grep -hE '^eco (route|check):|^Error' $(@D)/eco_route_$$attempt.log $(@D)/eco_check_$$attempt.log 2>/dev/null; \
+		if [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ] || [ ! -s $$next ]; then rm -f $@; exit 1; fi; \
+		attempt=$$((attempt + 1)); \
+	done; \
+	cp $(@D)/route_nets_$$attempt.txt $(@D)/routed_nets.txt; \
+else \
+	echo "eco: no net changed"; : > $(@D)/routed_nets.txt; cp $(@D)/repaired.def $(@D)/spliced.def; \
+fi
+endef
+
+eco_files = ECO_REPAIRED_DEF=$(1)/repaired.def ECO_SPLICED_DEF=$(1)/spliced.def ECO_ROUTE_DEF=$(1)/route/eco_route.def
+
+$(ECO_CLOCK_DEF): $(STAMP_DIR)/eco
+	$(call eco_pass,$(ROUTED_DEF),clock,)
+
+$(ECO_DEF): $(ECO_CLOCK_DEF)
+	$(call eco_pass,$(ECO_CLOCK_DEF),repair,$(ECO_EXTRA_NETS))
 	$(call run_stage,extract,EXTRACT_DEF=$@ EXTRACT_SPEF=$(@D)/after.spef EXTRACT_CHECK_CLOCK_SLEW=1 \
 		$(OPENROAD_RUN),^(after|slew|setup|hold|clock),after)
 
@@ -356,15 +396,20 @@ gds: $(FINAL_GDS)
 $(STAMP_DIR)/gds: $(FINAL_ODB) flow/scripts/gds.py $(PLATFORM_STAMP) FORCE
 	$(call stamp,$(GDS_CELLS))
 
+# $(call write_gds,DEF,GDS)
+define write_gds
+$(PNR_PYTHON) flow/scripts/gds.py $(1) $(2) --top erft_aut \
+	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef)) \
+	$(foreach gds,$(GDS_CELLS),--cells $(gds)) \
+	--allow-empty 'fakeregfile_128x64$$' > $(dir $(2))gds.log 2>&1 || { cat $(dir $(2))gds.log; rm -f $(2); exit 1; }
+cat $(dir $(2))gds.log
+endef
+
 $(FINAL_GDS): $(STAMP_DIR)/gds
-	$(PNR_PYTHON) flow/scripts/gds.py $(basename $(FINAL_ODB)).def $@ --top erft_aut \
-		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-			$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
-			$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef)) \
-		$(foreach gds,$(GDS_CELLS),--cells $(gds)) \
-		--allow-empty 'fakeregfile_128x64$$' > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
-	cat $(@D)/gds.log
+	$(call write_gds,$(basename $(FINAL_ODB)).def,$@)
 
 # HAND-OFF VIEWS
 # The abstract LEF, the netlists with and without supplies, the timing models of each corner, the
@@ -546,7 +591,7 @@ layout_image:
 	$(PNR_PYTHON) flow/scripts/layout_image.py $(DATABASE) $(IMAGE) --macro fakeregfile_128x64 \
 		$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 			$(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
-			$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef))
+			$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,--lef $(lef)) $(LAYOUT_IMAGE_ARGS)
 
 # FLOORPLAN CHECK
 # The placed design is held to the floorplan and scan targets. Each case under tests/cases spoils a
@@ -586,30 +631,35 @@ floorplan_check_cases: $(PLACE_ODB)
 	done
 
 # STAGE GUARDS
-# Each case gives one stage a bad input, either an SDC of its own (tests/cases/NAME.sdc) or a
-# database that tests/cases/NAME.tcl spoils from the stage's good input. The stage must stop
+# Each case gives one stage a bad input, an SDC of its own (tests/cases/NAME.sdc), a list of spare
+# groups (tests/cases/NAME.csv) or a database that tests/cases/NAME.tcl spoils from the stage's
+# good input. The stage must stop
 # with the given message.
 GUARD_DIR := $(CHECK_DIR)/guards
 GUARD_CASES := \
 	place_sdc_unmatched:place:"queries in tests/cases/place_sdc_unmatched.sdc match nothing" \
 	place_unconstrained_output:place:"1 unconstrained endpoints: dout_valid" \
 	place_sram_overlap:place:"1 macro faults: u_tile_buffer.g_bank\\[1\\].u_bank.u_macro overlaps" \
+	spares_in_sram:spares:"spare group X01: no free stretch" \
 	pdn_cell_off_rails:pdn:"Check connectivity failed on VDD"
 
 .PHONY: stage_check_cases
-stage_check_cases: $(FLOORPLAN_ODB) $(PDN_ODB)
+stage_check_cases: $(FLOORPLAN_ODB) $(SPARE_ODB)
 	@for entry in $(GUARD_CASES); do \
 		name=$${entry%%:*}; rest=$${entry#*:}; stage=$${rest%%:*}; expected=$${rest#*:}; \
 		work=$(GUARD_DIR)/$$name; rm -rf $$work; mkdir -p $$work; \
 		case $$stage in \
 			pdn) input=FLOORPLAN_ODB; good=$(FLOORPLAN_ODB); \
 				outputs="PDN_ODB=$$work/pdn.odb BUMPS_CSV=$$work/bumps.csv";; \
-			place) input=PDN_ODB; good=$(PDN_ODB); outputs="PLACE_ODB=$$work/place.odb";; \
+			place) input=SPARE_ODB; good=$(SPARE_ODB); outputs="PLACE_ODB=$$work/place.odb";; \
+			spares) input=PDN_ODB; good=$(PDN_ODB); outputs="SPARE_ODB=$$work/spares.odb";; \
 			*) echo "$$name: no stage $$stage"; exit 1;; \
 		esac; \
 		overrides="$$input=$$good"; \
 		if [ -f tests/cases/$$name.sdc ]; then \
 			overrides="$$overrides FUNC_SDC=tests/cases/$$name.sdc"; \
+		elif [ -f tests/cases/$$name.csv ]; then \
+			overrides="$$overrides SPARE_GROUPS=tests/cases/$$name.csv"; \
 		elif [ -f tests/cases/$$name.tcl ]; then \
 			env $(PNR_ENV) GOOD_ODB=$$good CHECK_ODB=$$work/input.odb $(OPENROAD_RUN) tests/cases/$$name.tcl \
 				> $$work/case.log 2>&1 || { cat $$work/case.log; exit 1; }; \

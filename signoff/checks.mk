@@ -18,7 +18,7 @@ SRAM_MODEL := rtl/models/fakeregfile_128x64.sv
 SLVT_MAX_SHARE := 0.32
 
 .PHONY: checks scan_shift scan_timing xprop gds_layers design_figures route_drc checks_cases
-checks: scan_shift scan_timing xprop gds_layers design_figures route_drc
+checks: scan_shift scan_timing xprop gds_layers design_figures route_drc spare_check
 
 # SCAN SHIFT
 scan_shift:
@@ -85,7 +85,7 @@ expect_failure = log=$(CASES_DIR)/$(1).log; \
 	grep -F "$(2)" $$log || { echo "$(1): no '$(2)' in $$log"; tail -20 $$log; exit 1; }; \
 	echo "$(1): failed as it must"
 
-checks_cases: $(ROUTE_TECH_LEF)
+checks_cases: $(ROUTE_TECH_LEF) spare_check_cases
 	mkdir -p $(CASES_DIR)
 	@GOOD_ODB=$(CHECKS_ODB) CHECK_ODB=$(CASES_DIR)/scan_shift_se_low.odb $(OPENROAD_RUN) tests/cases/scan_shift_se_low.tcl \
 		> $(CASES_DIR)/scan_shift_se_low.make.log 2>&1 || { cat $(CASES_DIR)/scan_shift_se_low.make.log; exit 1; }

@@ -14,6 +14,9 @@ import sys
 import klayout.db as kdb
 import numpy
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts"))
+from def_components import DefError, read_components  # noqa: E402
+
 BOUNDARY_LAYER = 235
 WINDOW_UM = 10.0
 HALO_UM = 0.61
@@ -126,26 +129,18 @@ def read_sizes(lefs):
 
 # The placed instances of a DEF: {name: (master, (left, bottom, right, top))} in um, and the die
 def read_def(path, sizes):
-    text = open(path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    if not section:
-        sys.exit(f"{path}: no COMPONENTS section")
+    try:
+        units, die, components = read_components(path)
+    except DefError as error:
+        sys.exit(str(error))
     cells = {}
-    for entry in section.group(1).split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
-        if not match:
-            if entry.strip():
-                sys.exit(f"{path}: an unplaced or unread component: {entry.strip()[:80]}")
-            continue
-        name, master, x, y, orient = match.groups()
+    for name, (master, x, y, orient) in components.items():
         if master not in sizes:
             sys.exit(f"{path}: no size for {master}")
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        left, bottom = float(x) / units, float(y) / units
+        left, bottom = x / units, y / units
         cells[name] = (master, (left, bottom, left + width, bottom + height))
     return die, cells
 

@@ -644,6 +644,9 @@ check_placement -verbose
 global_connect
 check_supplies $block
 
+# The spare flops are on their leaves and past hold repair, so they are protected from here on.
+protect_spares
+
 # REPORTS
 estimate_parasitics -placement
 clock_report

@@ -11,6 +11,7 @@ set_thread_count $::env(NUM_CORES)
 # the repair changed. eco_route.tcl then routes only those nets, over the others' wires, and
 # eco_splice.py puts their new wiring into the repaired DEF.
 read_db [file rootname $::env(ROUTED_DEF)].odb
+protect_spares
 set corners {SS TT FF}
 read_timing_routed $corners $::env(EXTRACT_SPEF)
 set block [ord::get_db_block]
@@ -47,12 +48,17 @@ set touched [dict create]
 # A clock net whose pins read over ECO_CLOCK_SLEW is routed again. The route stage laid some leaf
 # nets on M2 and M3 alone: one below u_exit.g_gate[3] had 38 um of M2 and 36 of M3 and 69.9 ps at
 # TT at its pins in run 014, where run 012's full route of the same net gave 40 um over M2 to M6.
+# The clock pass routes those nets alone, ahead of the repair pass, so that hold is repaired on
+# the clock routes of the final layout. In run 023 a leaf routed after the repair moved a launch
+# 9.6 ps earlier and left hold at FF with +0.3 ps.
 set clock_nets [lsort -unique [lmap entry [clock_pins_over $::env(ECO_CLOCK_SLEW)] {lindex $entry 2}]]
 foreach name $clock_nets {
   dict set touched $name [$block findNet $name]
 }
-puts "ECO: [llength $clock_nets] clock nets with pins over $::env(ECO_CLOCK_SLEW) ps: [lrange $clock_nets 0 9]"
-if {[llength $clock_nets] > 0 || $slew_before > 0 || $setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_MARGIN)} {
+puts "ECO $::env(ECO_PASS) pass: [llength $clock_nets] clock nets with pins over $::env(ECO_CLOCK_SLEW) ps: [lrange $clock_nets 0 9]"
+if {$::env(ECO_PASS) == "clock"} {
+  puts "ECO: clock pass, no repair"
+} elseif {[llength $clock_nets] > 0 || $slew_before > 0 || $setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_MARGIN)} {
   # Every cell and every signal net as routed
   set routed [dict create]
   foreach inst [$block getInsts] {
@@ -78,11 +84,15 @@ if {[llength $clock_nets] > 0 || $slew_before > 0 || $setup_before < $::env(ECO_
   global_route -start_incremental
   set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE_CELLS) SDF*]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-  if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
+  # The slew repair leaves its new nets on wire-load estimates, which read run 024's failing output
+  # paths as met, so the setup test also takes the extracted slack from before it.
+  if {$setup_before < $::env(ECO_SETUP_MARGIN) || [worst max] < $::env(ECO_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  free_spare_flops_for_hold $::env(ECO_HOLD_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  protect_spares
   set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
   # Cells that the repair left as they were are locked, so that legalisation moves only new and

@@ -58,7 +58,9 @@ for {set round 0} {$round < 3} {incr round} {
   }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  free_spare_flops_for_hold $::env(HOLD_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  protect_spares
   set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   detailed_placement
   check_placement -verbose

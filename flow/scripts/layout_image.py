@@ -8,6 +8,8 @@ import tempfile
 import klayout.db as db
 import klayout.lay as lay
 
+from def_components import DefError, read_components
+
 parser = argparse.ArgumentParser()
 parser.add_argument("database", help="OpenROAD database (.odb) or DEF")
 parser.add_argument("image", help="PNG to write")
@@ -15,6 +17,7 @@ parser.add_argument("--lef", action="append", default=[], help="LEF files, techn
 parser.add_argument("--macro", action="append", default=[], help="masters drawn as macros")
 parser.add_argument("--width", type=int, default=1100)
 parser.add_argument("--new-since", help="DEF of a start layout: draw only the cells that it lacks, over the cell outlines")
+parser.add_argument("--mark", help="regular expression: cells whose names match it are drawn over the layout")
 args = parser.parse_args()
 
 # DEF FROM THE DATABASE
@@ -66,32 +69,39 @@ for cell in layout.each_cell():
                 cell.shapes(index).clear()
 top.shapes(outline).clear()
 
-# CELLS ADDED SINCE A START LAYOUT
+# CELLS ADDED SINCE A START LAYOUT, MARKED CELLS
 # Fill comes and goes with every ECO, so it is not counted.
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
-
-
 def components(path):
-    text = open(path).read()
-    start = text.index("\nCOMPONENTS")
-    return COMPONENT.findall(text[start:text.index("\nEND COMPONENTS", start)])
+    try:
+        return read_components(path)[2]
+    except DefError as error:
+        sys.exit(str(error))
+
+
+def draw_cells(names, placed, layer):
+    scale = layout.dbu * 1000
+    for name in names:
+        master, x, y, _ = placed[name]
+        box = layout.cell(master).bbox()
+        origin = db.Point(int(x / scale), int(y / scale))
+        top.shapes(layer).insert(db.Box(origin, origin + db.Vector(box.width(), box.height())))
 
 
 if args.new_since:
-    old = {name for name, _, _, _ in components(args.new_since)}
-    new_layer = layout.layer("NEW")
-    scale = layout.dbu * 1000
-    added = 0
-    for name, master, x, y in components(def_file):
-        if name in old or master.startswith("FILLER"):
-            continue
-        box = layout.cell(master).bbox()
-        origin = db.Point(int(int(x) / scale), int(int(y) / scale))
-        top.shapes(new_layer).insert(db.Box(origin, origin + db.Vector(box.width(), box.height())))
-        added += 1
-    if added == 0:
+    old = set(components(args.new_since))
+    placed = components(def_file)
+    added = [name for name, entry in placed.items() if name not in old and not entry[0].startswith("FILLER")]
+    if not added:
         sys.exit("no cell of %s is new since %s" % (args.database, args.new_since))
-    print("%d cells new since %s" % (added, args.new_since))
+    draw_cells(added, placed, layout.layer("NEW"))
+    print("%d cells new since %s" % (len(added), args.new_since))
+if args.mark:
+    placed = components(def_file)
+    marked = [name for name in placed if re.search(args.mark, name)]
+    if not marked:
+        sys.exit("no cell of %s matches %s" % (args.database, args.mark))
+    draw_cells(marked, placed, layout.layer("MARK"))
+    print("%d cells marked" % len(marked))
 top.flatten(True)
 
 view = lay.LayoutView()
@@ -113,6 +123,8 @@ style = [
 ]
 if args.new_since:
     style = [("OUTLINE", "#dde3ea", 0), ("MACRO", "#9cb4d8", 0), ("NEW", "#d62728", 0)]
+if args.mark:
+    style = [("OUTLINE", "#dde3ea", 0), ("BLOCKAGE", "#f2c14e", 9), ("MACRO", "#9cb4d8", 0), ("MARK", "#d62728", 0)]
 view.clear_layers()
 for name, color, stipple in style:
     for index in layout.layer_indexes():

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] pnr_util.tcl]
 set_thread_count $::env(NUM_CORES)
 
-read_db $::env(PDN_ODB)
+read_db $::env(SPARE_ODB)
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
@@ -54,6 +54,15 @@ foreach inst [$block getInsts] {
     lappend unscanned [$inst getName]
   }
 }
+# The spare flops are scan flops already, and join the chains like the others.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+    incr spare_flops
+  }
+}
+puts "spare flops: $spare_flops"
 if {[llength $unscanned] > 0} {
   error "[llength $unscanned] flops have no scan twin, first [lindex $unscanned 0]"
 }

@@ -106,11 +106,13 @@ proc tied {pin} {
 
 # check_setup counts every endpoint as constrained once a set_max_delay has only a -from, as the
 # reset bounds do, so endpoints are read one by one. A pin held constant or carrying a clock is
-# no data endpoint.
+# no data endpoint, nor is an open output (a spare flop's before the scan chains).
 proc check_constrained_endpoints {} {
   set unconstrained {}
   set constrained 0
   foreach pin [sta::endpoints] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm != "NULL" && [$iterm isOutputSignal] && [$iterm getNet] == "NULL"} continue
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && abs($slack) < 1e20} {
       incr constrained
@@ -240,3 +242,46 @@ proc timing_report {{scenes {SS FF}}} {
   }
 }
 
+
+# SPARE CELLS
+# Spare gates, ties and tie nets are dont_touch from the spare stage on, and spare flops from the
+# clock tree on. The flops' scan nets stay free for hold repair. A DEF keeps no dont_touch, so
+# stages that read one mark the spares again.
+proc spare_flops {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+    set inst
+  }
+}
+
+proc protect_spares {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^spare_[A-Z][0-9]+_(hi|lo)$} [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  puts "spares protected: $count"
+}
+
+# Hold repair may want a delay cell before a spare flop's scan input, and OpenDB refuses to connect
+# a pin of a dont_touch instance, so the spare flops whose scan input misses MARGIN (ps) are freed
+# for the repair and protected again by protect_spares.
+proc free_spare_flops_for_hold {margin} {
+  set freed {}
+  foreach inst [spare_flops] {
+    set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+    if {[string is double -strict $slack] && $slack < $margin} {
+      $inst setDoNotTouch 0
+      lappend freed [$inst getName]
+    }
+  }
+  puts "spare flops freed for hold repair: [llength $freed] [lrange $freed 0 4]"
+}
