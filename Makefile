@@ -195,7 +195,10 @@ TRIAL_DIR := $(WORK_HOME)/metal_trial
 TRIAL_DEF := $(TRIAL_DIR)/final.def
 METAL_ECO_SETTINGS = METAL_ECO_REGISTER='u_cmd_queue.ready_reg$$_SDFF_PN1_' METAL_ECO_GROUP=N10 METAL_ECO_GATES=3
 
-$(TRIAL_DEF): $(FINAL_GDS) $(ROUTE_TECH_LEF) flow/scripts/metal_eco.tcl
+# TRIAL_INPUTS= runs the trial on a final layout as it stands, without bringing it up to date.
+TRIAL_INPUTS ?= $(FINAL_GDS) $(ROUTE_TECH_LEF) flow/scripts/metal_eco.tcl
+
+$(TRIAL_DEF): $(TRIAL_INPUTS)
 	rm -rf $(@D)
 	$(call run_stage,metal_eco,$(call eco_files,$(@D)) $(METAL_ECO_SETTINGS) METAL_ECO_ODB=$(FINAL_ODB) \
 		ECO_ROUTE_NETS=$(@D)/route_nets_1.txt $(OPENROAD_RUN),^metal eco)
@@ -208,7 +211,8 @@ $(TRIAL_DEF): $(FINAL_GDS) $(ROUTE_TECH_LEF) flow/scripts/metal_eco.tcl
 .PHONY: metal_trial
 metal_trial: $(TRIAL_DEF)
 	signoff run signoff/$(GRADE)_metal_trial.toml --only frozen,equiv,rtl --out $(BUILD)/signoff/$(GRADE)_metal_trial -j $(CI_CORES)
-	$(MAKE) --no-print-directory route_drc gds_layers CHECKS_ODB=$(TRIAL_DIR)/final.odb CHECKS_GDS=$(TRIAL_DIR)/final.gds
+	$(MAKE) --no-print-directory route_drc gds_layers CHECKS_ODB=$(TRIAL_DIR)/final.odb CHECKS_GDS=$(TRIAL_DIR)/final.gds \
+		CHECKS_DIR=$(TRIAL_DIR)/checks
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG := signoff/$(GRADE)_spares.toml
