@@ -158,35 +158,35 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - The spares are dont_touch from placement on, but the tree builder must move each spare flop's clock pin from the port net to a leaf, and hold repair may put a delay cell before a spare flop's SI (a scan hop between clock branches, the block's weakest hold class, +0.3 ps at FF in release 1.3). OpenDB refuses to connect a pin of a dont_touch instance, so the clock tree stage stops on the first spare flop.
      - high
      - Gates and ties are dont_touch from the spare stage on, the flops only after the clock tree and its hold repair. The global-route and ECO stages free a flop for hold repair only where its SI misses the margin. OpenDB also skips dont_touch instances in global connections, so the spare stage connects their supplies first.
-     - the clock tree stage of run 024; the spare check (every spare flop on a clock leaf and in a chain)
+     - the clock tree stage of runs 024 and 025 (every spare flop on a leaf, none refused); the spare check on run 025's layout (68 of 68 spare flops on clock leaves and in chains)
    * - E2
      - A trial moves register R onto spare flop S. Downstream registers read S where the RTL reads R, so equiv and rtl fail unless S is paired with R, and renaming S to R may fail base_layers if it compares cells by name.
      - high
      - The trial finds out whether the checks pair S as a copy of R (R keeps its place, its output freed) and how base_layers compares cells. No cell is renamed unless a check needs it.
-     - ``make metal_trial``: signoff frozen (base_layers), equiv and rtl on the trial's layout
+     - ``make metal_trial`` on run 024's layout: frozen (base_layers), equiv and rtl passed with 0 cells added or moved and 12 nets routed again. equiv and rtl pair the spare flop as a copy, and base_layers compares cells by master and place (runs/024)
    * - E3
      - The spare stage, the flops' protection and the ECO stage's hold change go into stages that release 1.3's build also reads, so a rebuilt release 1.3 no longer gives its final DEF (5abbbfaa...), and one sign-off configuration can't have frozen starts at release 1.2 and at release 1.3.
      - high
      - Release 1.3 is built from its release commit (``make release_13``), and ``make release_check`` checks its hash beside releases 1.1 and 1.2. Release 1.4 has its own sign-off configuration, with the same locked limits and release 1.3's final database as its start, and its final DEF hash is recorded.
-     - ``make release_check``: release 1.1, 1.2 and 1.3 final DEF hashes
+     - ``make release_check``: release 1.1, 1.2 and 1.3 final DEF hashes, all OK in run 025, a make in a fresh clone
    * - E4
      - A fix with one LVT spare of small drive 20 um away adds about 40 um of wire (about 1.3 kohm and 6.9 fF) and a few tens of ps at SS, where the control paths have +9.2 ps (dout_ready to the count) and the command path needed RTL at 833 ps.
      - medium
      - SLVT spares in the control units' strips and the channels, one group within about 5 um of the PROGRESS count and one beside the command queue's ready register. The spare map gives the worst setup slack at SS near each group.
-     - the spare map; the SLVT share check
+     - the spare map; the SLVT share check (5.3% on run 025's layout)
    * - E5
      - A group as listed has 14 cells with its ties, so 40 groups are 560 cells (1.9%), not 480 (1.6%).
      - low
      - Counts corrected. Release 1.4 has 34 groups, 476 cells.
-     - the spare check's count
+     - the spare check's count (34 groups, 476 cells)
    * - E6
      - The field is at least 61.4 um wide, so a read-address cell in a channel at mid-height of the north row is more than 20 um from any spare in the strips, against the plan's reach.
      - low
      - One group at mid-height in each of the four channels, none in the gap between the rows.
-     - the spare check's reach figure
+     - the spare check's reach figure (18.2 um on runs 024 and 025)
    * - E7
      - The plan named release 1.3's thin hold case by its start (g_bank[0].capture[36]), while the check is at the SI of u_exit.g_level[3].g_lane[3].g_middle.middle[60].
      - low
      - The endpoint is named. The ECO stage's clock pass routes the slow clock nets before the repair pass times hold.
-     - signoff hold at FF; the ECO stage's hold report
+     - signoff hold at FF: +9.6 ps in run 025, with the repair's margin at 10 ps. Its clock pass found no slow clock pin in runs 024 and 025
 

@@ -39,8 +39,8 @@ proc signal_nets {block} {
   }
 }
 
-report_check_types -max_slew -violators > $eco_dir/slew_before.rpt
-set slew_before [sta::max_slew_violation_count]
+report_check_types -max_slew -max_capacitance -violators > $eco_dir/slew_before.rpt
+set slew_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set setup_before [worst max]
 set hold_before [worst min]
 set touched [dict create]
@@ -83,9 +83,15 @@ if {$::env(ECO_PASS) == "clock"} {
   }
   global_route -start_incremental
   set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE_CELLS) SDF*]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-  # The slew repair leaves its new nets on wire-load estimates, which read run 024's failing output
-  # paths as met, so the setup test also takes the extracted slack from before it.
+  # Slew and capacitance are repaired only where the extraction misses the library's limits. The
+  # repair times its new nets on wire-load estimates, so within the margin alone it put a BUFx24
+  # beside the driver of the output select net (121 loads, 293 ps at 320) in runs 024 and 025,
+  # which left the far pins' slew as it was and cost the output paths 23 ps of setup.
+  if {$slew_before > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  }
+  # The setup test also takes the extracted slack from before the slew repair, whose new nets are
+  # on wire-load estimates.
   if {$setup_before < $::env(ECO_SETUP_MARGIN) || [worst max] < $::env(ECO_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }

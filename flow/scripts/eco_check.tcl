@@ -115,6 +115,8 @@ foreach marker $candidates {
   if {!$found} continue
   incr confirmed
   foreach name $names {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [$net getSigType] in {POWER GROUND}} continue
     if {![dict exists $listed $name]} {
       dict set held $name 1
     }

@@ -184,9 +184,11 @@ if {$status} {
   close $drc_file
   set violations [regexp -all -line {^\s*violation type:} $markers]
   puts [format "eco route: %d router violations, %d s" $violations [expr {[clock seconds] - $start}]]
+  # A supply net is never routed again, so it is not listed. In run 026 a marker named VSS, which
+  # went into the next list and stopped the splice.
   foreach {-> name} [regexp -all -inline -line {net:(\S+)} $markers] {
     set net [$block findNet $name]
-    if {$net != "NULL" && [$net isSpecial]} {
+    if {$net != "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       dict set blocking $name 1
     }
   }
@@ -195,7 +197,7 @@ if {$status} {
 if {!$status && $violations == 0} {
   puts "eco route: clean"
 } elseif {[dict size $blocking] == 0} {
-  error "the ECO's detailed route ends with $cause, and no held net is named there"
+  error "the ECO's detailed route ends with $cause, and no held signal net is named there"
 } else {
   set next [open $::env(ECO_ROUTE_NETS_NEXT) w]
   foreach name [lsort [concat [dict keys $listed] [dict keys $blocking]]] {

@@ -1,10 +1,40 @@
 # ERFT-AUT
 
-ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permutes an RNS limb of 65,536 residues of 64 bits, moving slot i to slot g*i + (g-1)/2 mod N for an odd g, in two passes of 8,192 beats of 512 bits. Each pass is a lane permutation (a five-level Benes network), an 8x8 tile transpose through eight 128x64 SRAMs with skewed addressing, and a second lane permutation. The block is implemented flat as `erft_aut` on ASAP7 with M8 and M9 removed, at 943 ps (1.06 GHz). Release 1.2 adds the PROGRESS register, put into release 1.1's routed layout by a placement ECO. Release 1.3 adds `erft_aut_1200`, a grade of the same block at 833 ps (1.20 GHz), built from RTL in the same outline and pins.
+ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permutes an RNS limb of 65,536 residues of 64 bits, moving slot i to slot g*i + (g-1)/2 mod N for an odd g, in two passes of 8,192 beats of 512 bits. Each pass is a lane permutation (a five-level Benes network), an 8x8 tile transpose through eight 128x64 SRAMs with skewed addressing, and a second lane permutation. The block is implemented flat as `erft_aut` on ASAP7 with M8 and M9 removed, at 943 ps (1.06 GHz). Release 1.2 adds the PROGRESS register, put into release 1.1's routed layout by a placement ECO. Release 1.3 adds `erft_aut_1200`, a grade of the same block at 833 ps (1.20 GHz), built from RTL in the same outline and pins. Release 1.4, not yet released, is that grade rebuilt with spare cells in its base layers, so that a later fix can be made in metal alone.
 
 <img src="runs/excerpts/021_final_small.png" width="300" alt="Routed erft_aut_1200: two rows of four SRAMs at the centre, entry logic west, exit logic east">
 
 The picture is release 1.3's final layout, the 1,200 MHz grade, drawn by flow/scripts/layout_image.py from run 021's database, which run 022 repeated: the SRAM field at the centre, the entry logic on the west side and the exit logic on the east. runs/excerpts/final_small.png is release 1.2's final layout from run 018. runs/excerpts/018_eco_cells.png, drawn by the same script with --new-since, shows the cells that the ECO added: the count in the channel between banks 2 and 3 of the north row, the read and write decode under the AXI4-Lite pins on the north edge, and hold buffers.
+
+## Release 1.4: spare cells (in progress)
+
+Release 1.4 is the 1,200 MHz grade rebuilt from RTL with 34 groups of spare cells in its base layers, so that a fix of control or status logic after tape-out needs new metal only. Its function, ports, pin shapes and order, outline, SRAM field, clocks, modes and locked limits are release 1.3's, and signoff's frozen check holds it to release 1.3's final database (ports, pins, pin order, outline). It is not released: no make at one commit has yet ended with the routing tool row as its only open item. The mainline flow builds it into build/erft_aut_1200_spares, and signoff/erft_aut_1200_spares.toml signs it off with the locked erft_aut_1200 limits.
+
+The spares serve fixes of the command queue's checks, the request unit's row sequencing, the route unit's offset arithmetic, the register file's fields and flags, the output stage's skid buffer, count and completion, and the tile buffer's read addressing in the channels (doc/plan.rst, Release 1.4: spare cells; review rows E1 to E7).
+
+- A group is 14 cells: 2 scan flops (SDFHx2), 2 NAND2x2, 2 NOR2x2, AOI22x1, OAI22x1, XOR2x2, 2 INVx2, BUFx3, and a TIEHI and a TIELO that hold every input. The flops' D is on the TIELO, every gate output is open, and each flop is on an ungated clock leaf (clk_cfg beside the register file, clk_core elsewhere) and in a scan chain.
+- 34 groups, 476 cells, 70.9 um2: two rows of six in the north strip, a column of eight in the east strip, a 20 um lattice in the west and south strips, and one group at mid-height in each channel. Those of the control units' strips and the channels are SLVT, the rest LVT. One group stands within about 5 um of the PROGRESS count and one beside the command queue's ready register.
+- flow/spares/groups.csv gives the groups, flow/scripts/spares.tcl places and fixes them after the power grid, and flow/spares/map.csv, written by tools/spare_map.tcl from the final layout, gives each spare's master, place, orientation, clock, Vt and the worst setup slack at SS within 20 um. The map in the checkout comes from run 024's layout (its first line names the DEF); the places are fixed by the spare stage and are the same in every run.
+- The spare check (flow/checks/spare_check.tcl, `make spare_check`, in `make checks` and CI) fails unless every spare is where the map says, unresized, tied, with open outputs, and each flop on a clock leaf and in a chain. On runs 024 and 025 it printed 34 groups, 476 cells and a reach of 18.2 um (the farthest cell from a group), and it fails on a moved spare, a loaded output, a flop off its chain and a missing map.
+
+The metal-only trial (`make metal_trial`, runs/024) moved u_cmd_queue.ready_reg onto spare_N10_dff0 and two NOR2 and a buffer of its logic onto the group's spares, with 0 cells added, removed, resized or moved, and 12 nets routed again over the others' wires. signoff's frozen check with base_layers, ports, pins, pin order and outline, equiv and rtl passed, route_drc found 0 markers and the GDS layer check passed. equiv and rtl pair the spare flop with ready_reg as a copy of it, and base_layers compares cells by master and place (a renamed spare still read 0 changes), so a metal fix renames nothing.
+
+Release 1.3 is now built from its release commit: `make release_13` writes commit 0cbfacf to build/release_1.3/src with git archive and runs that commit's own Makefile there. Its final DEF gave its recorded hash in run 024 and in run 025, a make in a fresh clone that also gave releases 1.1's and 1.2's.
+
+How to build each release from this checkout:
+
+- Release 1.4: `make` builds it and signs it off, writes its views and rebuilds releases 1.1, 1.2 and 1.3 for `release_check`; `make gds`, `make signoff` and `make views` build parts of it.
+- Release 1.3: `make release_13` builds it to GDS from its commit. Its own Makefile and sign-off configuration are in build/release_1.3/src, and were not run there for sign-off.
+- Release 1.2 (and 1.1 under it): `make release_defs`, with `make release_signoff` and `make release_views` for its sign-off and views.
+
+Closed so far: the spare stage, the spare check and map, the metal-only trial, release 1.3 from its commit with its hash, and hold at FF (+9.6 ps in run 025, against the ECO's aim of 8 ps). Run 025, a make in a fresh clone of 5c32f6a, passed every sign-off check but slack and the routing tool row, every own check and bad-input case, the views, and the three release hashes (runs/025).
+
+Open:
+
+- Setup at SS on the output ports. In run 025 the ECO's slew repair put a buffer beside the output select net's driver within its margin, timed on wire-load estimates, and setup read -28.2 ps on 46 outputs (u_out_stage.skid_count[1] to dout_data). The ECO now repairs slew only where the extraction misses the library's limits; run 026 repeats the ECO with that change on run 025's routed layout.
+- The release make in a fresh clone at one commit, with its figures, DRC draws, the record table beside release 1.3's and the tag v1.4.
+- The routing tool row, as in releases 1.1 to 1.3 (DRT-0233, signoff 1.6d).
+- The spare check's coverage figures: within 20 um of the farthest register of the route unit and of the output stage stand 2 groups, and of the tile buffer 1, where a fix of 8 flops wants 4.
 
 ## Release 1.3: the 1,200 MHz grade
 
@@ -90,6 +120,7 @@ A tag is not kept in every clone, so each release is named by its commit too.
 | 1.1 | v1.1 | 1d9e3da | 016 | the ECO stage routes only the nets that its repair changed |
 | 1.2 | v1.2 | fc1e2a7 | 018 (017 for the trials) | the PROGRESS register, put into release 1.1's layout by a placement ECO |
 | 1.3 | v1.3 | 0cbfacf | 022 (019 to 021 and 023 for the trials) | the 1,200 MHz grade erft_aut_1200, built from RTL in release 1.2's outline and pins |
+| 1.4 | not yet | | candidates 025 and 026 (024 for the trials) | the grade with spare cells in its base layers |
 
 ## Release 1.2
 
@@ -156,15 +187,18 @@ The core's height is 1.1991 times its width. The utilization measured on it is 4
 | Target | What it does |
 |---|---|
 | `make` | `signoff`, `views` and `release_check` |
-| `make signoff` | the grade's block to GDS, `signoff run signoff/erft_aut_1200.toml --record` with every check, and the own checks on its final layout with their bad-input cases; fails on SIGNOFF FAIL or ERROR or on any own check. Its frozen check reads release 1.2's final database, which `release_check` builds |
-| `make views` | the grade's abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF (each corner in its own session, with an early view), the SPEF and plain SDC of both modes, in build/erft_aut_1200/views; then reads every view back and runs the bad-view cases |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `gds` | one stage of the grade and those before it; a stage runs again only when the checksums of its inputs or its settings change |
-| `make release_check` | rebuilds releases 1.1 and 1.2 from releases/1.1 and checks their final DEFs against releases/final_def.sha256, after a changed list has been seen to fail |
+| `make signoff` | release 1.4 to GDS, `signoff run signoff/erft_aut_1200_spares.toml --record` with every check, and the own checks on its final layout with their bad-input cases; fails on SIGNOFF FAIL or ERROR or on any own check. Its frozen check reads release 1.3's final database, which `release_13` builds |
+| `make views` | release 1.4's abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF (each corner in its own session, with an early view), the SPEF and plain SDC of both modes, in build/erft_aut_1200_spares/views; then reads every view back and runs the bad-view cases |
+| `make synth`, `floorplan`, `pdn`, `spares`, `place`, `cts`, `grt`, `route`, `eco`, `gds` | one stage of release 1.4 and those before it; a stage runs again only when the checksums of its inputs or its settings change |
+| `make release_check` | rebuilds releases 1.1 and 1.2 from releases/1.1 and release 1.3 from its commit, and checks their final DEFs against releases/final_def.sha256, after a changed list has been seen to fail |
+| `make release_13` | release 1.3 from commit 0cbfacf (git archive into build/release_1.3/src), with that commit's own Makefile, into build/release_1.3 |
+| `make spare_check`, `spare_check_cases`, `spare_map`, `spare_image` | the spare check on `CHECKS_ODB` against flow/spares/map.csv, with its bad layouts; the map written from the final layout; the final layout's picture with the spares drawn over it |
+| `make metal_trial` | the metal-only trial on a copy of release 1.4's final database, judged by signoff's frozen (base_layers), equiv and rtl, route_drc and the GDS layer check |
 | `make release_signoff`, `release_views` | release 1.2's sign-off and views, as release 1.2 built them (`make -f releases/1.1/Makefile signoff_base` and `views_base` serve release 1.1) |
 | `make retime_release` | release 1.2's final layout timed under the grade's constraints at SS and FF, with the failing endpoints counted by class of path |
 | `make clock_figures`, `ir_estimate` | insertion delay, skew and SRAM clock lead on the final layout, one corner a session (tools/clock_figures.tcl); the static IR estimate at TT on the placed database (flow/scripts/ir_estimate.tcl) |
 | `make drc_draws` | signoff's drc check for each seed of `DRC_SEEDS`, each in its own folder, and the windows that hold cells and that no draw checked, with the whole sign-off's default draw (tools/drc_windows.py); fails on a failing draw or a window left |
-| `make checks` | scan shift through every chain, scan-input timing in func and shift, four-state reset, GDS layers, SLVT share, the floorplan check and the router's DRC check, on `CHECKS_ODB` (the grade's placed design by default) |
+| `make checks` | scan shift through every chain, scan-input timing in func and shift, four-state reset, GDS layers, SLVT share, the floorplan check, the router's DRC check and the spare check, on `CHECKS_ODB` (release 1.4's placed design by default) |
 | `make ci` | the test command below |
 
 `build/` may be a link to a cache folder; a stage whose inputs are unchanged is not run again. From a clean checkout, release 1.2's `make` took 129 minutes in run 018.
@@ -177,12 +211,12 @@ The core's height is 1.1991 times its width. The utilization measured on it is 4
 | tb/ | self-checking top-level testbench and scratchpad model (release 1.2's bench, locked) |
 | model/ | reference model of both passes, self-checked against the direct map |
 | constraints/ | the grade's SDC for the func and shift modes |
-| flow/ | the grade's platform setup, ORFS synthesis settings, own Tcl stages (floorplan to ECO, final, views) and the project's own checks |
+| flow/ | release 1.4's platform setup, ORFS synthesis settings, own Tcl stages (floorplan to ECO, final, views), the project's own checks, and flow/spares/ with the spare groups and the generated spare map |
 | releases/1.1/ | release 1.1's sources, bench, model, design JSON, SDC, stage settings, scripts and checks, with release 1.2's ECO (releases/1.1/eco/progress), as they built both releases; never edited for the grade. releases/final_def.sha256 holds their final DEFs' hashes |
-| signoff/ | sign-off configurations of releases 1.1 and 1.2 and of the grade, locked limits, pending items |
+| signoff/ | sign-off configurations of releases 1.1, 1.2 and 1.4 and of the metal-only trial, locked limits, pending items (release 1.3's is in its commit) |
 | doc/ | plan, interface, integration notes, design review |
 | runs/ | run table, run records, report excerpts and pictures |
-| tools/ | generator of the Benes route table, the map of the windows that signoff's drc drew, and the re-timing of release 1.2 by class of path |
+| tools/ | generator of the Benes route table, the map of the windows that signoff's drc drew, the re-timing of a layout by class of path, clock figures, and the generator of the spare map |
 | tests/cases/ | bad inputs for the project's own checks |
 
 ## Tools
@@ -195,4 +229,4 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 make ci
 ```
 
-This runs, for releases 1.1 and 1.2, the reference model's self-check and `signoff run --only lock,design,bench,coverage,mutants` (signoff/erft_aut.toml and signoff/erft_aut_progress.toml, from releases/1.1). For the grade it runs the same function checks (signoff/erft_aut_1200.toml), the flow through placement with the floorplan check and its cases, the stage guards' bad-input cases, the project's own checks (scan shift, four-state reset, SLVT share and figures) and the bad-input cases of every own check, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it. The clock-path slew script that the specification asks for when the SDC sets a clock-path transition is not written, since neither SDC sets one.
+This runs, for releases 1.1 and 1.2, the reference model's self-check and `signoff run --only lock,design,bench,coverage,mutants` (signoff/erft_aut.toml and signoff/erft_aut_progress.toml, from releases/1.1). For release 1.4 it runs the same function checks (signoff/erft_aut_1200_spares.toml), the flow through placement with the floorplan check and its cases, the stage guards' bad-input cases, the project's own checks (scan shift, four-state reset, SLVT share and figures, the spare check) and the bad-input cases of every own check, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it. The clock-path slew script that the specification asks for when the SDC sets a clock-path transition is not written, since neither SDC sets one.
