@@ -270,3 +270,25 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 
      - 
      - 023-grade-hold-at-ff.rst
+   * - 024
+     - 696fd61 with the spare stage uncommitted (working checkout)
+     - trial: the grade with spare cells to GDS, early sign-off of the spares on the placed netlist, the metal-only trial; the ECO skipped setup repair after its slew repair, and the output ports failed
+     - -20.5
+     - -304.1
+     - +7.9 SS, +5.8 FF
+     - 0
+     - drc pass, routing check tool row; ir 2.12% on VSS
+     - 30,606
+     - 4,307.3
+     - 024-spares-first-build.rst
+   * - 025
+     - 5c32f6a (fresh clone), with ee42e19's SLVT case
+     - release 1.4 candidate: make -j3 to GDS, sign-off, own checks and views, releases 1.1 to 1.3 rebuilt with their hashes; the ECO's slew buffer on the output select net failed setup at the ports
+     - -28.2
+     - -545.3
+     - +9.6 SS, +9.6 FF
+     - 0
+     - drc pass, routing check tool row; ir 2.13% on VSS
+     - 30,994
+     - 4,346.9
+     - 025-release-1.4-candidate.rst
