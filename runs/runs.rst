@@ -292,3 +292,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 30,994
      - 4,346.9
      - 025-release-1.4-candidate.rst
+   * - 026
+     - 454d5b4's ECO on run 025's routed layout (copied build folder)
+     - trial: the ECO repairs slew only on misses at the library's limits; the slew buffer is gone, but the output select net's route still fails setup at the ports
+     - -14.2
+     - -80.0
+     - +9.6 SS, +9.6 FF
+     - 0
+     - 
+     - 
+     - 
+     - 026-eco-slew-within-limits.rst

@@ -17,6 +17,8 @@ The spares serve fixes of the command queue's checks, the request unit's row seq
 - flow/spares/groups.csv gives the groups, flow/scripts/spares.tcl places and fixes them after the power grid, and flow/spares/map.csv, written by tools/spare_map.tcl from the final layout, gives each spare's master, place, orientation, clock, Vt and the worst setup slack at SS within 20 um. The map in the checkout comes from run 024's layout (its first line names the DEF); the places are fixed by the spare stage and are the same in every run.
 - The spare check (flow/checks/spare_check.tcl, `make spare_check`, in `make checks` and CI) fails unless every spare is where the map says, unresized, tied, with open outputs, and each flop on a clock leaf and in a chain. On runs 024 and 025 it printed 34 groups, 476 cells and a reach of 18.2 um (the farthest cell from a group), and it fails on a moved spare, a loaded output, a flop off its chain and a missing map.
 
+runs/excerpts/025_spares.png shows the spare cells in red over the cell outlines of run 025's final layout, drawn by `make spare_image`.
+
 The metal-only trial (`make metal_trial`, runs/024) moved u_cmd_queue.ready_reg onto spare_N10_dff0 and two NOR2 and a buffer of its logic onto the group's spares, with 0 cells added, removed, resized or moved, and 12 nets routed again over the others' wires. signoff's frozen check with base_layers, ports, pins, pin order and outline, equiv and rtl passed, route_drc found 0 markers and the GDS layer check passed. equiv and rtl pair the spare flop with ready_reg as a copy of it, and base_layers compares cells by master and place (a renamed spare still read 0 changes), so a metal fix renames nothing.
 
 Release 1.3 is now built from its release commit: `make release_13` writes commit 0cbfacf to build/release_1.3/src with git archive and runs that commit's own Makefile there. Its final DEF gave its recorded hash in run 024 and in run 025, a make in a fresh clone that also gave releases 1.1's and 1.2's.
@@ -27,11 +29,28 @@ How to build each release from this checkout:
 - Release 1.3: `make release_13` builds it to GDS from its commit. Its own Makefile and sign-off configuration are in build/release_1.3/src, and were not run there for sign-off.
 - Release 1.2 (and 1.1 under it): `make release_defs`, with `make release_signoff` and `make release_views` for its sign-off and views.
 
+Figures of the candidate, run 025 (a make in a fresh clone of 5c32f6a), beside release 1.3's:
+
+| Target | Specification | Release 1.3 (run 022) | Candidate (run 025) |
+|---|---|---|---|
+| clk_core setup at SS | 833 ps, 28 ps uncertainty, 5% derate | +9.2 ps | -28.2 ps on 46 outputs (-14.2 ps on 16 after the ECO change, run 026) |
+| Hold at SS, TT and FF | 8 ps uncertainty; the ECO aims at 8 ps | +6.0, +3.3, +0.3 ps | +9.6, +14.9, +9.6 ps |
+| Slew, capacitance | Liberty's limits | 0 pins over | 0 pins over |
+| Power at TT | 2.27 mW for each SRAM | 42.97 mW | 43.62 mW |
+| Static IR drop | at most 2.5% per rail | 1.48% VDD, 2.12% VSS | 1.82% VDD, 2.13% VSS |
+| SLVT share | at most 32% of cells | 4.3% | 5.3% |
+| Cells placed, utilization | a figure | 29,676, 56.4% | 30,994 with 476 spares, 57.7% |
+| clk_core skew, latency | none | 77.9 ps, 357.1 ps at SS (own script) | 53.9 ps, 361.5 ps (signoff) |
+| Limb cycles | at most 16,418 | 16,416 | 16,416 |
+| Spares | about 40 groups within 20 um | none | 34 groups, 476 cells, reach 18.2 um |
+| Drop-in | release 1.3's ports, pins, pin order, outline | | frozen passed, 0 changes |
+| DRC | no class of error beyond a stock block's | pass, all windows with cells drawn | pass on the default draw (no seeds drawn) |
+
 Closed so far: the spare stage, the spare check and map, the metal-only trial, release 1.3 from its commit with its hash, and hold at FF (+9.6 ps in run 025, against the ECO's aim of 8 ps). Run 025, a make in a fresh clone of 5c32f6a, passed every sign-off check but slack and the routing tool row, every own check and bad-input case, the views, and the three release hashes (runs/025).
 
 Open:
 
-- Setup at SS on the output ports. In run 025 the ECO's slew repair put a buffer beside the output select net's driver within its margin, timed on wire-load estimates, and setup read -28.2 ps on 46 outputs (u_out_stage.skid_count[1] to dout_data). The ECO now repairs slew only where the extraction misses the library's limits; run 026 repeats the ECO with that change on run 025's routed layout.
+- Setup at SS on the output ports. In run 025 the ECO's slew repair put a buffer beside the output select net's driver within its margin, timed on wire-load estimates, and setup read -28.2 ps on 46 outputs (u_out_stage.skid_count[1] to dout_data). The ECO now repairs slew only where the extraction misses the library's limits, and run 026, the ECO again on run 025's routed layout, read -14.2 ps on 16 outputs. The cause lies before the ECO: the select net has 121 loads on one BUFx24 and a 92 um route, 80 um of it on M2 and M3, so its far pins see about 290 ps of slew (runs/026). A tree near its load clusters at placement, or a route on the upper layers, is the next step; neither was tried.
 - The release make in a fresh clone at one commit, with its figures, DRC draws, the record table beside release 1.3's and the tag v1.4.
 - The routing tool row, as in releases 1.1 to 1.3 (DRT-0233, signoff 1.6d).
 - The spare check's coverage figures: within 20 um of the farthest register of the route unit and of the output stage stand 2 groups, and of the tile buffer 1, where a fix of 8 flops wants 4.
@@ -40,12 +59,7 @@ Open:
 
 Release 1.3 is commit 0cbfacf, tag v1.3. Its figures come from run 022: `make -j3` in a fresh clone of that commit, with an empty build folder, which built the grade from RTL to GDS, signed it off, ran the own checks and wrote the views, and rebuilt releases 1.1 and 1.2 beside it with their recorded final DEF hashes (exit 0, 152 minutes). The commits after 0cbfacf add `make drc_draws`, make the release check's bad-input case wait for both DEFs, and change documents and records; the grade's sources, constraints and stages are as at the tag.
 
-The grade, `erft_aut_1200`, runs clk_core at 833 ps and clk_cfg at 1,666 ps at SS, for clusters of the faster bin. It is a drop-in for release 1.2: the same function (PROGRESS included), ports, pin shapes and pin order, outline and eight SRAMs, with its own synthesis, placement, clock tree and routing (doc/plan.rst, The 1,200 MHz grade; review rows G1 to G5). The mainline rtl/, tb/, model/, constraints/ and flow/ build it into build/erft_aut_1200, and signoff/erft_aut_1200.toml signs it off with the locked limits. The sign-off ended with SIGNOFF OPEN: 28 checks passed, and the routing check stands open as a tool row in signoff/pending. The block is not signed off: only SIGNOFF PASS is.
-
-How to build each release from this checkout:
-
-- The grade (release 1.3): `make` builds it and signs it off, writes its views and rebuilds releases 1.1 and 1.2 for `release_check`; `make gds`, `make signoff` and `make views` build parts of it.
-- Release 1.2 (and 1.1 under it): `make release_defs` builds both from releases/1.1 into build/erft_aut and build/progress, and `make release_check` compares their final DEFs with releases/final_def.sha256. `make release_signoff` and `make release_views` give release 1.2's sign-off and views.
+The grade, `erft_aut_1200`, runs clk_core at 833 ps and clk_cfg at 1,666 ps at SS, for clusters of the faster bin. It is a drop-in for release 1.2: the same function (PROGRESS included), ports, pin shapes and pin order, outline and eight SRAMs, with its own synthesis, placement, clock tree and routing (doc/plan.rst, The 1,200 MHz grade; review rows G1 to G5). At its commit the mainline rtl/, tb/, model/, constraints/ and flow/ built it into build/erft_aut_1200, and signoff/erft_aut_1200.toml signed it off with the locked limits. It is now built from that commit by `make release_13`. The sign-off ended with SIGNOFF OPEN: 28 checks passed, and the routing check stands open as a tool row in signoff/pending. The block is not signed off: only SIGNOFF PASS is.
 
 | Target | Specification | Measured (run 022) |
 |---|---|---|
@@ -120,7 +134,7 @@ A tag is not kept in every clone, so each release is named by its commit too.
 | 1.1 | v1.1 | 1d9e3da | 016 | the ECO stage routes only the nets that its repair changed |
 | 1.2 | v1.2 | fc1e2a7 | 018 (017 for the trials) | the PROGRESS register, put into release 1.1's layout by a placement ECO |
 | 1.3 | v1.3 | 0cbfacf | 022 (019 to 021 and 023 for the trials) | the 1,200 MHz grade erft_aut_1200, built from RTL in release 1.2's outline and pins |
-| 1.4 | not yet | | candidates 025 and 026 (024 for the trials) | the grade with spare cells in its base layers |
+| 1.4 | not yet | | candidate 025, trials 024 and 026 | the grade with spare cells in its base layers |
 
 ## Release 1.2
 
