@@ -32,7 +32,7 @@ The worst path is still u_out_stage.skid_count[1] to dout_data[11]. The output s
 What it decided
 ---------------
 
-The slew change stays: without it the ECO no longer adds a buffer's delay to the select path. It does not close setup, whose cause lies before the ECO, in how the placement stage buffers the select net and how the route lays it. The next step is a select net split into a tree near its load clusters at placement (a fanout bound for the placement repair) or a route on the upper layers for such nets, judged at the extraction after the route, where this run read -4.9 ps. Neither was tried.
+The slew change stays: without it the ECO no longer adds a buffer's delay to the select path. It does not close setup, whose cause lies before the ECO, in how the placement stage buffers the select net and how the route lays it. The next step is a select net split into a tree near its load clusters at placement (a fanout bound for the placement repair) or a route on the upper layers for such nets, judged at the extraction after the route, where this run read -4.9 ps. Run 027 tried the first.
 
 Not run
 -------

@@ -303,3 +303,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 
      - 
      - 026-eco-slew-within-limits.rst
+   * - 027
+     - d2b744d with set_max_fanout 32 in place.tcl (run 026's build folder)
+     - trial: a fanout bound for the placement repair; the output ports pass setup on the routed layout before the ECO, and the bound went into the flow
+     - +9.4 (before the ECO)
+     - 0
+     - +6.7 SS, -2.9 FF (before the ECO)
+     - 0
+     - 
+     - 27,076 (placed)
+     - 
+     - 027-placement-fanout-bound.rst

@@ -190,10 +190,13 @@ foreach group $groups pair $pairs {
 # Functional mode holds scan_en and scan_mode constant, and repair leaves constant nets alone, so
 # scan_en would stay one net of 5,178 pins. Their case analysis is lifted for the repair of
 # drive and load, since the tester switches both. Synthesis merged the tie cells, one TIEHI for
-# the SRAMs' 512 write-mask pins, so every tie load gets its own.
+# the SRAMs' 512 write-mask pins, so every tie load gets its own. Fanout is bounded for this repair
+# alone: unbounded, the output select net kept 121 loads on one buffer, and its route failed setup
+# at the outputs (runs 025 and 026).
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports
+set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]
 repair_design
 repair_tie_fanout -separation 1 $::env(TIE_HIGH)
 repair_tie_fanout -separation 1 $::env(TIE_LOW)
