@@ -1,7 +1,7 @@
 024 Release 1.4: first build with spare cells, and the metal-only trial
 =======================================================================
 
-``make gds`` built the grade with spare cells from its synthesis to GDS in the working checkout, at commit 696fd61 with the spare stage and the ECO's two passes uncommitted (they went into 5c32f6a with the fixes below). Stages ran at 6 threads and the router at 8. Some helper procedures in flow/scripts/pnr_util.tcl changed while the run was going, so its stages did not all run with the same files. This run is a trial and not the release. It found the ECO's setup fault and gave the map's places, the early sign-off findings and the metal-only trial.
+``make gds`` built the grade with spare cells from its synthesis to GDS in the working checkout, at commit 696fd61 with the spare stage and the ECO's two passes uncommitted (they went into 5c32f6a with the fixes below). Stages ran at 6 threads and the router at 8. Some procedures in flow/scripts/pnr_util.tcl changed while the run was going, so its stages did not all run with the same files. This run is a trial and not the release. It found the ECO's setup fault and gave the map's places, the early sign-off findings and the metal-only trial.
 
 Spares and placement
 --------------------
