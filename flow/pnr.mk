@@ -634,8 +634,7 @@ floorplan_check_cases: $(PLACE_ODB)
 # STAGE GUARDS
 # Each case gives one stage a bad input, an SDC of its own (tests/cases/NAME.sdc), a list of spare
 # groups (tests/cases/NAME.csv) or a database that tests/cases/NAME.tcl spoils from the stage's
-# good input. The stage must stop
-# with the given message.
+# good input. The stage must stop with the given message.
 GUARD_DIR := $(CHECK_DIR)/guards
 GUARD_CASES := \
 	place_sdc_unmatched:place:"queries in tests/cases/place_sdc_unmatched.sdc match nothing" \

@@ -242,7 +242,6 @@ proc timing_report {{scenes {SS FF}}} {
   }
 }
 
-
 # SPARE CELLS
 # Spare gates, ties and tie nets are dont_touch from the spare stage on, and spare flops from the
 # clock tree on. The flops' scan nets stay free for hold repair. A DEF keeps no dont_touch, so
@@ -254,11 +253,11 @@ proc spare_flops {} {
   }
 }
 
-proc protect_spares {} {
+proc protect_spares {{flops 1}} {
   set block [ord::get_db_block]
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ($flops || ![string match SDF* [[$inst getMaster] getName]])} {
       $inst setDoNotTouch 1
       incr count
     }

@@ -217,17 +217,9 @@ global_connect
 check_supplies $block
 
 # PROTECTION
-# OpenDB skips a dont_touch instance in global connections too, so the supplies come first.
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if {[regexp {^spare_[A-Z][0-9]+_(hi|lo)$} [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
+# OpenDB skips a dont_touch instance in global connections too, so the supplies come first. The
+# flops stay free until the clock tree has connected them.
+protect_spares 0
 puts [format "spares: %d groups, %d cells, %.1f um2" [llength $groups] $count [expr {$area / 1e6}]]
 
 write_db $::env(SPARE_ODB)
