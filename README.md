@@ -50,7 +50,7 @@ Closed so far: the spare stage, the spare check and map, the metal-only trial, r
 
 Open:
 
-- Setup at SS on the output ports. In run 025 the ECO's slew repair put a buffer beside the output select net's driver within its margin, timed on wire-load estimates, and setup read -28.2 ps on 46 outputs (u_out_stage.skid_count[1] to dout_data). The ECO now repairs slew only where the extraction misses the library's limits, and run 026, the ECO again on run 025's routed layout, read -14.2 ps on 16 outputs. The cause lies before the ECO: the select net has 121 loads on one BUFx24 and a 92 um route, 80 um of it on M2 and M3, so its far pins see about 290 ps of slew (runs/026). The placement repair now bounds fanout at 32 (run 027): the routed layout then read +9.4 ps at SS before the ECO, with no failing endpoint. Its ECO, sign-off and own checks were not run, and are left to the release make.
+- Setup at SS on the output ports. In run 025 the ECO's slew repair put a buffer beside the output select net's driver within its margin, timed on wire-load estimates, and setup read -28.2 ps on 46 outputs (u_out_stage.skid_count[1] to dout_data). The ECO now repairs slew only where the extraction misses the library's limits, and run 026, the ECO again on run 025's routed layout, read -14.2 ps on 16 outputs. The cause lies before the ECO: the select net has 121 loads on one BUFx24 and a 92 um route, 80 um of it on M2 and M3, so its far pins see about 290 ps of slew (runs/026). The placement repair now bounds fanout at 32 (run 027): the routed layout then read +9.4 ps at SS before the ECO, with no failing endpoint. Its ECO, sign-off and own checks were not run, and are left to the release make. The miss stands in signoff/pending with these figures.
 - The release make in a fresh clone at one commit, with its figures, DRC draws, the record table beside release 1.3's and the tag v1.4.
 - The routing tool row, as in releases 1.1 to 1.3 (DRT-0233, signoff 1.6d).
 - The spare check's coverage figures: within 20 um of the farthest register of the route unit and of the output stage stand 2 groups, and of the tile buffer 1, where a fix of 8 flops wants 4.
