@@ -65,11 +65,17 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # Both resets assert asynchronously at the clears of the reset synchronizers
 # and, through those, at the port readys and valids. Each is bounded by one
 # period of its own domain's clock, and its hold is cut, since assertion keeps
-# no relation to a clock edge. The clk_cfg bound also lets the core see the
-# enable fall within three clk_core cycles.
+# no relation to a clock edge.
 # OpenSTA leaves the clear-to-output arcs of flops untimed by default, which
 # would leave the way on to the ports unbounded, so those arcs are turned on.
 set ::sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency [get_property [get_clocks clk_core] period] -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency [get_property [get_clocks clk_cfg] period] -from [get_ports rst_cfg_n]
+# The rst_cfg_n assertion reaches the enable synchronizer's first stage
+# through the clear of the cfg reset synchronizer and the AND with
+# CTRL.enable. One clk_core period on that path makes the first stage take the
+# low enable on the first or second clk_core edge after the assertion, so no
+# descriptor starts later than the third.
+set_max_delay -ignore_clock_latency [get_property [get_clocks clk_core] period] -from [get_ports rst_cfg_n] \
+  -to [get_pins u_enable_sync.first_stage*/D]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

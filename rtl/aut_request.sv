@@ -35,12 +35,14 @@ module aut_request (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 2'd0;
-      core_busy <= 1'b0;
     end else begin
       pending <= pending_next;
-      core_busy <= head_valid | (pending_next != 2'd0);
     end
   end
+
+  // STATUS.busy is formed from the same edge's state as STATUS.queue_level:
+  // the queue's level register and the descriptors in flight.
+  assign core_busy = head_valid | (pending != 2'd0);
 
   // ROW SEQUENCE
   logic        pass;

@@ -1096,6 +1096,9 @@ module erft_aut_tb;
           seen_one[r_progress_desc] = seen_one[r_progress_desc] | axil_rdata[15:0];
           seen_zero[r_progress_desc] = seen_zero[r_progress_desc] | ~axil_rdata[15:0];
         end
+        // busy covers every descriptor that queue_level counts
+        if (r_addr_seen[7:2] == STATUS[7:2] && axil_rdata[6:4] != 3'd0 && !axil_rdata[0])
+          `FAIL(("ERROR cycle %0d: STATUS read on edge %0d gave %08h, queue_level without busy", cycle, r_accept_edge, axil_rdata))
         log_edge.push_back(r_accept_edge);
         log_addr.push_back(r_addr_seen);
         log_data.push_back(axil_rdata);
@@ -2334,6 +2337,38 @@ module erft_aut_tb;
       enable_lead(x[0], lead);
     wait_idle(9000);
     in_flight();
+    status_after_accept();
+  endtask
+
+  // A command taken on edge t into an idle unit with the enable low, and
+  // STATUS read on edge t + 1, t + 2 or t + 3. Both fields count the
+  // descriptor from t + 2 at the latest, and no read shows it in
+  // queue_level without busy.
+  task automatic status_after_accept();
+    int x;
+    int taken;
+    int read_edge;
+    wait_idle(20000);
+    set_enable(1'b0);
+    tick(2 * SETTLE);
+    for (int offset = 1; offset <= 3; offset++) begin
+      tick_cfg();
+      read_edge = cycle + 8;
+      taken = read_edge - offset;
+      x = submit(make_desc(random_g(), 1, 0, region(0), region(1)), taken);
+      post_read_at(STATUS, read_edge);
+      wait_reads();
+      wait_accepted(x, 40);
+      if (d_accept_edge[x] != taken)
+        `FAIL(("ERROR cycle %0d: set-up: descriptor %0d taken on edge %0d, wanted %0d", cycle, x, d_accept_edge[x], taken))
+      if (offset >= 2)
+        expect_read_at(STATUS, read_edge, 32'h11, "STATUS after a command taken into an idle unit");
+      set_enable(1'b1);
+      wait_idle(20000);
+      set_enable(1'b0);
+      tick(2 * SETTLE);
+    end
+    set_enable(1'b1);
   endtask
 
   // The second of two descriptors starts while the first still has beats in
@@ -3463,7 +3498,7 @@ module erft_aut_tb;
       "stalls":      max_cycles = 400000;
       "errors":      max_cycles = 60000;
       "limbs7":      max_cycles = 300000;
-      "queue":       max_cycles = 140000;
+      "queue":       max_cycles = 170000;
       "axi":         max_cycles = 1250000;
       "reset_core":  max_cycles = 200000;
       "reset_cfg":   max_cycles = 100000;
