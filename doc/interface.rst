@@ -136,7 +136,7 @@ A descriptor is one 64-bit word on cmd_desc.
 
 The unit checks a descriptor in the cycle that it is accepted. A descriptor with an even g, a limb count of 0 or a reserved bit set is dropped. It never enters the queue, no row is requested for it, and the matching error flag is set (all that apply). The queue holds four checked descriptors. cmd_ready is low while it is full and while the core is in reset, so a command presented to a full queue waits until a place frees. In the 1,200 MHz grade, an accepted descriptor enters the queue on the edge after its transfer, so STATUS.queue_level and STATUS.busy count it one clk_core cycle later. Until then it holds a place whatever its check found, so a rejected descriptor that takes the last place drops cmd_ready for one cycle. Its error event keeps the transfer edge.
 
-A descriptor starts when it is at the head of the queue, the previous descriptor has issued all its row requests, and the enable (CTRL.enable as the core sees it) is high. A pass-2 descriptor also waits until every output beat of all earlier descriptors has been accepted on dout, because its rows are the ones those beats write. A write of CTRL.enable reaches the core within three clk_core edges. Once started, a descriptor always runs to its last output beat, whatever the enable does. Clearing the enable only stops the next start. A descriptor that reaches the head as software clears the enable either starts or stays queued, and which one is not defined; it never starts in part.
+A descriptor starts when it is at the head of the queue, the previous descriptor has presented its last row request on din_req, taken or not, and the enable (CTRL.enable as the core sees it) is high. It can leave the queue on the first edge at which that request is valid, whether or not din_req_ready takes it there, and cmd_ready and STATUS show when. A pass-2 descriptor also waits until every output beat of all earlier descriptors has been accepted on dout, because its rows are the ones those beats write. Only a pass-2 descriptor waits: a pass-1 descriptor must not read rows that an earlier descriptor, queued or in flight, writes, so software queues it once DONE counts that descriptor. A start on the third clk_core edge after the clk_cfg edge that performs a write of CTRL.enable, or later, sees the new value, and a start on an earlier edge sees the old one. Once started, a descriptor always runs to its last output beat, whatever the enable does. Clearing the enable only stops the next start. A descriptor that reaches the head as software clears the enable either starts or stays queued, and which one is not defined; it never starts in part.
 
 Passes
 ------
@@ -152,7 +152,7 @@ Pass 1. Input beat n (0..8191) of a limb has source row s = ((n & 7) << 10) | (n
 
 Pass 2. Input beat n of a limb has source row s = n, so tile C holds rows 8C to 8C + 7. Output beat x of tile C has output row r = C + 1024x. Its lane m_t carries lane x of tile row t.
 
-Pass 1 with dst_base = I followed by pass 2 with src_base = I leaves the residue of slot i in slot g*i + (g-1)/2 mod N, both counted from the limb's own base. A limb count of up to 7 lets the output limbs sit 8,192 rows below the input without overlap.
+Pass 1 with dst_base = I followed by pass 2 with src_base = I leaves the residue of slot i in slot g*i + (g-1)/2 mod N, both counted from the limb's own base. A limb count of up to 7 lets the output limbs sit 8,192 rows below the input without overlap. A descriptor's output rows must not include a source row of the same or a later limb of it, so the in-place form writes only rows of earlier limbs.
 
 Flow control
 ------------
@@ -161,7 +161,7 @@ The unit requests a row only when the tile buffer has room for its beat, countin
 
 dout_ready may fall in any cycle. The unit then holds dout_valid, dout_data and dout_addr until the transfer, loses and repeats no beat, and stops requesting rows once the tile buffer is full.
 
-Without gaps on din and without backpressure on dout, one beat enters and one leaves in every cycle across tiles, limbs and descriptors. The exception is the start of a pass-2 descriptor, which waits for the earlier output to drain. The first output beat of a descriptor leaves at most 17 clk_core cycles after its first input beat (15 in releases 1.0 to 1.2, and at most 16 in the 1,200 MHz grade), counted from the din transfer edge to the dout transfer edge, when the tile buffer holds no earlier tile and dout_ready stays high. With the scratchpad answering at a fixed latency of two cycles, one limb's pass 1 and pass 2 take at most 16,418 cycles from the first input beat of pass 1 to the last output beat of pass 2.
+Without gaps on din and without backpressure on dout, one beat enters and one leaves in every cycle across tiles, limbs and descriptors. The exception is the start of a pass-2 descriptor, which waits for the earlier output to drain. The first output beat of a descriptor leaves at most 17 clk_core cycles after its first input beat (15 in releases 1.0 to 1.2, and at most 16 in the 1,200 MHz grade), counted from the din transfer edge to the dout transfer edge, when the tile buffer holds no earlier tile, the first tile's eight beats arrive on consecutive cycles and dout_ready stays high. With the scratchpad answering at a fixed latency of two cycles, one limb's pass 1 and pass 2 take at most 16,418 cycles from the first input beat of pass 1 to the last output beat of pass 2.
 
 Ordering with the scratchpad
 ----------------------------
@@ -171,7 +171,7 @@ The scratchpad must give a row request the data of every dout beat that was acce
 Registers
 ---------
 
-The register file is an AXI4-Lite slave on clk_cfg with one outstanding access each way. Address bits 1 and 0 are ignored. AW and W may arrive in either order or together. awready and wready stay high until that channel's part of the write is taken, and the write is performed on the edge at which the second of them is taken. bvalid rises on that edge and is held until bready, so the B transfer happens on the next edge at the earliest. A read is accepted when no read response is waiting. rvalid and rdata are registered on the edge that accepts the read and held until rready. A mapped address answers OKAY (0) and an unmapped one SLVERR (2), with rdata 0 and no effect. A write to a read-only register answers OKAY and changes nothing. Byte strobe 0 enables the write of bits 7:0, and the other strobes cover bits that no register has.
+The register file is an AXI4-Lite slave on clk_cfg with one outstanding access each way. Address bits 1 and 0 are ignored. AW and W may arrive in either order or together. awready and wready stay high until that channel's part of the write is taken, and rise again on the edge of the B transfer. The write is performed on the edge at which the second of them is taken. bvalid rises on that edge and is held until bready, so the B transfer happens on the next edge at the earliest. A read is accepted when no read response is waiting. rvalid and rdata are registered on the edge that accepts the read and held until rready. A mapped address answers OKAY (0) and an unmapped one SLVERR (2), with rdata 0 and no effect. A write to a read-only register answers OKAY and changes nothing. Byte strobe 0 enables the write of bits 7:0, and the other strobes cover bits that no register has. Bits that the register table does not name read 0.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +220,7 @@ PROGRESS counts the output beats of the oldest descriptor that has not completed
 
 DONE counts the descriptor on the first clk_cfg edge after edge e, which is edge e+1 or e+2. Between e and that clk_cfg edge the descriptor is complete in PROGRESS but not yet in DONE.
 
-A read returns PROGRESS as it stood after the clk_core edge before the clk_cfg edge that accepts the read. A beat accepted on the accepting edge itself is therefore not in the value, while DONE, like every register on clk_cfg, is read as it stood before that edge's update.
+A read returns PROGRESS, STATUS.busy and STATUS.queue_level as they stood after the clk_core edge before the clk_cfg edge that accepts the read. A beat accepted on the accepting edge itself is therefore not in the value, while DONE, like every register on clk_cfg, is read as it stood before that edge's update.
 
 rst_core_n asserts with no relation to clk_core, and the clear reaches the bits of the count on different edges when the assertion lies close to an edge. With the assertion between edges k-1 and k, the count after edge k is any mix of the bits of the count before edge k, of that count plus one, and zeros. A read accepted on edge k returns the count after edge k-1 as usual, a read accepted on edge k+1 can return that mix, and a read accepted on edge k+2 or later returns 0 until beats flow again.
 
@@ -242,7 +242,7 @@ Requests that meet
 Resets
 ------
 
-Each domain has its own active-low reset. Assertion takes effect at once on the domain's ports, and the release is synchronized in two stages, so the domain leaves reset on the second rising edge of its clock after the release. Its readys rise on that edge, and the first transfer can happen on the next one. No port accepts a transfer while the logic behind it is in reset. STATUS.core_reset passes through a two-stage clk_cfg synchronizer, so it follows the core reset two clk_cfg edges late on assertion and release.
+Each domain has its own active-low reset. Assertion takes effect at once on the domain's ports, and the release is synchronized in two stages, so the domain leaves reset on the second rising edge of its clock after the release. Its readys rise on that edge, and the first transfer can happen on the next one. No port accepts a transfer while the logic behind it is in reset. STATUS.core_reset passes through a two-stage clk_cfg synchronizer, so it follows the core domain's reset, from the assertion of rst_core_n to the edge on which the domain leaves reset, two clk_cfg edges late.
 
 .. list-table::
    :header-rows: 1
@@ -252,10 +252,10 @@ Each domain has its own active-low reset. Assertion takes effect at once on the 
      - Effect
    * - rst_core_n
      - 4 clk_core cycles
-     - Empties the queue, the tile buffer and the pipeline, and abandons the descriptor in flight, which is not counted in DONE. cmd_ready, din_req_valid, din_ready and dout_valid are low while it is asserted. STATUS.core_reset reads 1. PROGRESS is 0 after the second clk_core edge that follows the assertion. CTRL, ERROR and DONE keep their values. The scratchpad's read port for the unit must be reset with rst_core_n, so that no answer to an earlier request arrives after the reset.
+     - Empties the queue, the tile buffer and the pipeline, and abandons the descriptor in flight, which is not counted in DONE. cmd_ready, din_req_valid, din_ready and dout_valid are low while it is asserted. STATUS.core_reset reads 1. PROGRESS is 0 after the second clk_core edge that follows the assertion. CTRL, ERROR and DONE keep their values. An error event whose transfer edge precedes the assertion still reaches ERROR. The scratchpad's read port for the unit must be reset with rst_core_n, so that no answer to an earlier request arrives after the reset.
    * - rst_cfg_n
      - 4 clk_cfg cycles (8 clk_core cycles)
-     - Clears CTRL, ERROR and DONE but not PROGRESS, and ends any AXI4-Lite access; all AXI4-Lite readys and valids are low while it is asserted. The core sees the enable low within three clk_core cycles of the assertion, so no further descriptor starts until CTRL.enable is written again. The descriptor in flight completes, queued descriptors stay queued, and events from the core during the reset are not recorded. The AXI4-Lite master must be reset with rst_cfg_n.
+     - Clears CTRL, ERROR and DONE but not PROGRESS, and ends any AXI4-Lite access; all AXI4-Lite readys and valids are low while it is asserted. The core sees the enable low within three clk_core cycles of the assertion, so no further descriptor starts until CTRL.enable is written again. The descriptor in flight completes, queued descriptors stay queued, and ERROR and DONE record only events sampled after the edge on which the domain leaves reset. An event is sampled on the first clk_cfg edge after the core edge that raised it, and one sampled on that edge itself is lost. The AXI4-Lite master must be reset with rst_cfg_n.
 
 Scan
 ----
