@@ -41,3 +41,17 @@ erft_aut_1200,setup_slack_ns,0.0092
 erft_aut_1200,synth_cells,25504
 erft_aut_1200,timed_endpoints,23325
 erft_aut_1200,wire_length_um,213819
+erft_aut_1200-spares,bench_limb_cycles,16416
+erft_aut_1200-spares,cell_area_um2,4332.84
+erft_aut_1200-spares,core_area_um2,11556.8
+erft_aut_1200-spares,die_area_um2,12508.1
+erft_aut_1200-spares,excepted_endpoints,2144
+erft_aut_1200-spares,exceptions,8
+erft_aut_1200-spares,hold_slack_ns,0.009091
+erft_aut_1200-spares,max_delays_ns,12.499
+erft_aut_1200-spares,period_ns,0.833
+erft_aut_1200-spares,power_mw,43.6272
+erft_aut_1200-spares,setup_slack_ns,0.003418
+erft_aut_1200-spares,synth_cells,25570
+erft_aut_1200-spares,timed_endpoints,23457
+erft_aut_1200-spares,wire_length_um,218593
