@@ -138,6 +138,33 @@ clock_figures: platform
 		cat $(CLOCK_DIR)/clock_$$corner.txt; \
 	done
 
+# RESET TO ENABLE PATH
+# The path from rst_cfg_n to the enable synchronizer's first stage on each release's final layout at
+# SS, under that release's own functional SDC with one clk_core period as the path's bound, as the
+# SDC sets it from release 1.4 on. Release 1.3's SDC is read from a run-time copy that sources its
+# own common SDC. It builds nothing: releases 1.1 to 1.3 come from make release_check.
+RESET_PATH_DIR := $(BUILD)/reset_path
+RESET_PATH_LAYOUTS := \
+	release_1.1=$(BUILD)/erft_aut/final=releases/1.1/constraints/erft_aut_func.sdc \
+	release_1.2=$(BUILD)/progress/erft_aut/final=releases/1.1/constraints/erft_aut_func.sdc \
+	release_1.3=$(BUILD)/release_1.3/erft_aut_1200/final=$(RESET_PATH_DIR)/release_1.3_func.sdc \
+	release_1.4=$(WORK_HOME)/final=constraints/erft_aut_func.sdc
+
+.PHONY: reset_enable_path
+reset_enable_path: platform
+	mkdir -p $(RESET_PATH_DIR)
+	sed 's#^source constraints/#source $(RELEASE_13_SRC)/constraints/#' $(RELEASE_13_SRC)/constraints/erft_aut_func.sdc \
+		> $(RESET_PATH_DIR)/release_1.3_func.sdc
+	grep -q '^source $(RELEASE_13_SRC)/constraints/erft_aut_common.sdc$$' $(RESET_PATH_DIR)/release_1.3_func.sdc
+	@rm -f $(RESET_PATH_DIR)/reset_path.txt; \
+	for layout in $(RESET_PATH_LAYOUTS); do \
+		name=$${layout%%=*}; rest=$${layout#*=}; final=$${rest%%=*}; sdc=$${rest#*=}; \
+		$(PNR_ENV) FUNC_SDC=$$sdc RESET_PATH_NAME=$$name RESET_PATH_ODB=$$final/final.odb RESET_PATH_SPEF=$$final/final.spef \
+			RESET_PATH_TABLE=$(RESET_PATH_DIR)/$$name.txt $(OPENROAD_RUN) tools/reset_enable_path.tcl \
+			> $(RESET_PATH_DIR)/$$name.log 2>&1 || { tail -20 $(RESET_PATH_DIR)/$$name.log; exit 1; }; \
+		cat $(RESET_PATH_DIR)/$$name.txt | tee -a $(RESET_PATH_DIR)/reset_path.txt; \
+	done
+
 # DRC DRAWS
 # signoff's drc check runs the deck on 36 of the die's 143 windows, and --seed draws others.
 # drc_draws runs the check once for each seed of DRC_SEEDS, each into a folder of its own, and then
