@@ -314,3 +314,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 27,076 (placed)
      - 
      - 027-placement-fanout-bound.rst
+   * - 028
+     - 89735b1 (fresh clone), make again at 3a66ccd
+     - release 1.4: make -j3 to GDS, sign-off, own checks and views, releases 1.1 to 1.3 rebuilt with their hashes; SIGNOFF OPEN with the routing tool row only
+     - +3.4
+     - 0
+     - +14.6 SS, +9.1 FF
+     - 0
+     - drc pass (default draw), routing check tool row, route_drc 0; ir 2.11% on VSS
+     - 31,340
+     - 4,332.8
+     - 028-release-1.4.rst
