@@ -59,12 +59,13 @@ RELEASE_HASHES := releases/final_def.sha256
 release_defs:
 	$(RELEASE_MAKE) progress_gds
 
-release_check: release_defs release_13 release_check_cases
+# Release 1.4's final DEF, from the mainline flow, is checked beside them.
+release_check: release_defs release_13 $(FINAL_GDS) release_check_cases
 	sha256sum --check --strict $(RELEASE_HASHES)
 
 # A list whose first hash is changed in one digit must fail on that hash, with both DEFs there, so
 # that a missing file ("FAILED open or read") does not count.
-release_check_cases: release_defs release_13
+release_check_cases: release_defs release_13 $(FINAL_GDS)
 	mkdir -p $(BUILD)/release_check
 	sed '1{s/^0/1/;t;s/^./0/}' $(RELEASE_HASHES) > $(BUILD)/release_check/final_def_changed.sha256
 	! cmp -s $(RELEASE_HASHES) $(BUILD)/release_check/final_def_changed.sha256

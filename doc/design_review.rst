@@ -163,12 +163,12 @@ A second review, of the descriptor, the scratchpad ordering and the crossings be
      - A trial moves register R onto spare flop S. Downstream registers read S where the RTL reads R, so equiv and rtl fail unless S is paired with R, and renaming S to R may fail base_layers if it compares cells by name.
      - high
      - The trial finds out whether the checks pair S as a copy of R (R keeps its place, its output freed) and how base_layers compares cells. No cell is renamed unless a check needs it.
-     - ``make metal_trial`` on run 024's layout: frozen (base_layers), equiv and rtl passed with 0 cells added or moved and 12 nets routed again. equiv and rtl pair the spare flop as a copy, and base_layers compares cells by master and place (runs/024)
+     - ``make metal_trial`` on run 024's layout: frozen (base_layers), equiv and rtl passed with 0 cells added or moved and 12 nets routed again. equiv and rtl pair the spare flop as a copy, and base_layers compares cells by master and place (runs/024). On release 1.4's layout the same trial passed frozen, equiv and rtl with 0 cells added or moved and 13 nets routed again (runs/028)
    * - E3
      - The spare stage, the flops' protection and the ECO stage's hold change go into stages that release 1.3's build also reads, so a rebuilt release 1.3 no longer gives its final DEF (5abbbfaa...), and one sign-off configuration can't have frozen starts at release 1.2 and at release 1.3.
      - high
      - Release 1.3 is built from its release commit (``make release_13``), and ``make release_check`` checks its hash beside releases 1.1 and 1.2. Release 1.4 has its own sign-off configuration, with the same locked limits and release 1.3's final database as its start, and its final DEF hash is recorded.
-     - ``make release_check``: release 1.1, 1.2 and 1.3 final DEF hashes, all OK in run 025, a make in a fresh clone
+     - ``make release_check``: release 1.1, 1.2 and 1.3 final DEF hashes, all OK in runs 025 and 028, makes in fresh clones; release 1.4's hash recorded from run 028
    * - E4
      - A fix with one LVT spare of small drive 20 um away adds about 40 um of wire (about 1.3 kohm and 6.9 fF) and a few tens of ps at SS, where the control paths have +9.2 ps (dout_ready to the count) and the command path needed RTL at 833 ps.
      - medium
