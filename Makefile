@@ -172,8 +172,10 @@ reset_enable_path: platform
 # tools/drc_windows.py maps the clips of those draws and of the whole sign-off's default draw to
 # windows, and lists each window that holds cells and that no draw checked. It fails when a draw
 # fails or such a window is left. A draw is run again when the DEF or the configuration changed.
-# The grade's seeds below were chosen from probes of the draw on its final layout (runs/022), and
-# hold for that layout only. Release 1.2's ECO windows: DRC_CONFIG=signoff/erft_aut_progress.toml
+# With the default draw, the seeds below draw every window that holds cells on release 1.4's final
+# layout (runs/028): twenty chosen from probes of release 1.3's layout (runs/022) and three (317, 252,
+# 248) from probes of release 1.4's. A draw follows the layout, so they hold for that layout only.
+# Release 1.2's ECO windows: DRC_CONFIG=signoff/erft_aut_progress.toml
 # DRC_DEF=$(RELEASE_FINAL)/final.def DRC_SINCE=$(BUILD)/erft_aut/final/final.def
 # DRC_DEFAULT=$(BUILD)/signoff/erft_aut-progress/drc DRC_SEEDS="305 307 310 311 340", after
 # make release_signoff for the default draw.
@@ -181,7 +183,7 @@ DRC_CONFIG ?= $(SIGNOFF_CONFIG)
 DRC_DEF ?= $(WORK_HOME)/final/final.def
 DRC_DEFAULT ?= $(SIGNOFF_OUT)/drc
 DRC_SINCE ?=
-DRC_SEEDS ?= 174 22 69 156 63 4 11 12 164 6 9 13 16 36 38 138 163 177 199 214
+DRC_SEEDS ?= 174 22 69 156 63 4 11 12 164 6 9 13 16 36 38 138 163 177 199 214 317 252 248
 DRC_DIR ?= $(BUILD)/drc_draws/$(notdir $(basename $(DRC_CONFIG)))
 DRC_JOBS ?= 4
 

@@ -108,6 +108,21 @@ The reset-to-enable path
 
 The path runs from the port's input buffer through the clear of u_rst_cfg.second_stage, an AO21 and a NOR2 to the synchronizer's D. Every release's layout holds the three-cycle rule; releases 1.1 to 1.3 have no constraint that requires it.
 
+DRC draws
+---------
+
+``make drc_draws`` ran the 20 seeds chosen on release 1.3's layout (run 022) on this layout, four draws at a time with three deck jobs each, 369 to 611 s a draw. All passed, and with the default draw they drew 132 of the 136 windows that hold cells; (2,8), (7,11), (8,4) and (8,6) were left. Probes of seeds 241 to 321 on this layout, each stopped once its 36 clips were written (about 50 s), found (2,8) and (8,4) in seed 317, (7,11) in seed 252 and (8,6) in seed 248. Those three draws passed (272 to 290 s, four deck jobs), and ``make drc_draws`` over the 23 seeds then found every window that holds cells drawn, 136 of 136, with 0 markers in the rules that signoff judges. The seeds went into DRC_SEEDS. excerpts/028_drc.txt holds the draws and the windows.
+
+Mutants
+-------
+
+``signoff run --only mutants --seed N`` for seeds 1, 2 and 3 on release 1.4's RTL, each with its own folder: 30 of 30 and 20 of 20 caught on seeds 1 and 3 (seed 1 set one control mutant aside), and 29 of 30 and 20 of 20 on seed 2. Seed 2's survivor, number 27, is bit 0 of the ADDR_DONE constant at aut_regs.sv line 168 in the copy that selects DONE's bits 31:16 (``_0979_ = _0980_ ? _0620_[31:16] : 16'h0000`` in the tool's mutated.v), which was number 28 on release 1.3's RTL (runs/019). It shows only once DONE passes 65,535.
+
+Metal-only trial
+----------------
+
+``make metal_trial TRIAL_INPUTS=`` ran on this layout in the clone at 3a66ccd. It moved u_cmd_queue.ready_reg onto spare_N10_dff0 and two NOR2 and a BUFx3 onto the group's spares, changed 11 nets and routed 13 in three attempts (3 router violations on the first, a marker on a routed net after the second). frozen gave 0 base-layer, port, pin, pin-order and outline changes with 0 cells added, removed, resized or moved; equiv and rtl passed; route_drc found 0 markers in 740 s and the GDS layer check passed. excerpts/028_metal_trial.txt holds the log lines.
+
 What it decided
 ---------------
 

@@ -1,27 +1,57 @@
 # ERFT-AUT
 
-ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permutes an RNS limb of 65,536 residues of 64 bits, moving slot i to slot g*i + (g-1)/2 mod N for an odd g, in two passes of 8,192 beats of 512 bits. Each pass is a lane permutation (a five-level Benes network), an 8x8 tile transpose through eight 128x64 SRAMs with skewed addressing, and a second lane permutation. The block is implemented flat as `erft_aut` on ASAP7 with M8 and M9 removed, at 943 ps (1.06 GHz). Release 1.2 adds the PROGRESS register, put into release 1.1's routed layout by a placement ECO. Release 1.3 adds `erft_aut_1200`, a grade of the same block at 833 ps (1.20 GHz), built from RTL in the same outline and pins. Release 1.4, not yet released, is that grade rebuilt with spare cells in its base layers, so that a later fix can be made in metal alone.
+ERFT-AUT is the 8-lane Galois automorphism unit of an FHE accelerator. It permutes an RNS limb of 65,536 residues of 64 bits, moving slot i to slot g*i + (g-1)/2 mod N for an odd g, in two passes of 8,192 beats of 512 bits. Each pass is a lane permutation (a five-level Benes network), an 8x8 tile transpose through eight 128x64 SRAMs with skewed addressing, and a second lane permutation. The block is implemented flat as `erft_aut` on ASAP7 with M8 and M9 removed, at 943 ps (1.06 GHz). Release 1.2 adds the PROGRESS register, put into release 1.1's routed layout by a placement ECO. Release 1.3 adds `erft_aut_1200`, a grade of the same block at 833 ps (1.20 GHz), built from RTL in the same outline and pins. Release 1.4 is that grade rebuilt with spare cells in its base layers, so that a later fix can be made in metal alone, with STATUS.busy in step with STATUS.queue_level and the enable's reset bound set to one clk_core period.
 
-<img src="runs/excerpts/021_final_small.png" width="300" alt="Routed erft_aut_1200: two rows of four SRAMs at the centre, entry logic west, exit logic east">
+<img src="runs/excerpts/028_final_small.png" width="300" alt="Routed erft_aut_1200 release 1.4: two rows of four SRAMs at the centre, entry logic west, exit logic east">
 
-The picture is release 1.3's final layout, the 1,200 MHz grade, drawn by flow/scripts/layout_image.py from run 021's database, which run 022 repeated: the SRAM field at the centre, the entry logic on the west side and the exit logic on the east. runs/excerpts/final_small.png is release 1.2's final layout from run 018. runs/excerpts/018_eco_cells.png, drawn by the same script with --new-since, shows the cells that the ECO added: the count in the channel between banks 2 and 3 of the north row, the read and write decode under the AXI4-Lite pins on the north edge, and hold buffers.
+The picture is release 1.4's final layout, drawn by flow/scripts/layout_image.py from run 028's final DEF: the SRAM field at the centre, the entry logic on the west side and the exit logic on the east. runs/excerpts/final_small.png is release 1.2's final layout from run 018. runs/excerpts/018_eco_cells.png, drawn by the same script with --new-since, shows the cells that the ECO added: the count in the channel between banks 2 and 3 of the north row, the read and write decode under the AXI4-Lite pins on the north edge, and hold buffers.
 
-## Release 1.4: spare cells (in progress)
+## Release 1.4: spare cells, STATUS.busy and the enable's reset bound
 
-Release 1.4 is the 1,200 MHz grade rebuilt from RTL with 34 groups of spare cells in its base layers, so that a fix of control or status logic after tape-out needs new metal only. Its function, ports, pin shapes and order, outline, SRAM field, clocks, modes and locked limits are release 1.3's, and signoff's frozen check holds it to release 1.3's final database (ports, pins, pin order, outline). It is not released: no make at one commit has yet ended with the routing tool row as its only open item. The mainline flow builds it into build/erft_aut_1200_spares, and signoff/erft_aut_1200_spares.toml signs it off with the locked erft_aut_1200 limits.
+Release 1.4 is the 1,200 MHz grade rebuilt from RTL with 34 groups of spare cells in its base layers, so that a fix of control or status logic after tape-out needs new metal only, and with two mends of release 1.3: STATUS.busy is formed from the same core cycle as STATUS.queue_level, and the SDC bounds rst_cfg_n by one clk_core period on its path to the enable synchronizer. Its ports, pin shapes and order, outline, SRAM field, clocks, modes and locked limits are release 1.3's, and signoff's frozen check holds it to release 1.3's final database (ports, pins, pin order, outline). The mainline flow builds it into build/erft_aut_1200_spares, and signoff/erft_aut_1200_spares.toml signs it off with the locked erft_aut_1200 limits.
 
-The spares serve fixes of the command queue's checks, the request unit's row sequencing, the route unit's offset arithmetic, the register file's fields and flags, the output stage's skid buffer, count and completion, and the tile buffer's read addressing in the channels (doc/plan.rst, Release 1.4: spare cells; review rows E1 to E7).
+Its figures come from run 028: `make -j3` in a fresh clone of commit 89735b1 with an empty build folder, which built release 1.4 from RTL to GDS, ran the sign-off, the own checks and the views, and rebuilt releases 1.1, 1.2 and 1.3 with their recorded final DEF hashes; and `make -j3` again in that clone at 3a66ccd, whose commits after 89735b1 change documents, records, signoff/pending and make targets that build nothing, so that every stage was kept and the sign-off, own checks and release check ran again (exit 0). The sign-off ended with SIGNOFF OPEN: 28 checks passed, and the routing check stands open as a tool row in signoff/pending. The block is not signed off: only SIGNOFF PASS is.
+
+| Target | Specification | Release 1.3 (run 022) | Release 1.4 (run 028) |
+|---|---|---|---|
+| clk_core setup at SS | 833 ps, 28 ps uncertainty, 5% derate | +9.2 ps | +3.4 ps, cmd_desc[23] to the command queue's staged check; +24.5 ps at the output ports |
+| Hold at SS, TT and FF | 8 ps uncertainty; the ECO aims at 8 ps | +6.0, +3.3, +0.3 ps | +14.6, +12.0, +9.1 ps, in func and shift |
+| rst_cfg_n to the enable synchronizer | one clk_core period (release 1.4's SDC) | 218.1 ps, 593.2 ps of slack (timed in run 028 by tools/reset_enable_path.tcl; its SDC bounds it by 1,666 ps) | 239.7 ps, 572.6 ps of slack |
+| Slew, capacitance | Liberty's limits | 0 pins over | 0 pins over |
+| Clock-pin slew | at most 60 ps | 45.8 ps at TT | 40.7 ps at TT |
+| Port registers near the mean arrival | within 41.65 ps | 27.1 ps | 29.8 ps at SS |
+| Power at TT | 2.27 mW for each SRAM | 42.97 mW | 43.63 mW |
+| Static IR drop | at most 2.5% per rail | 1.48% VDD, 2.12% VSS | 1.43% VDD, 2.11% VSS |
+| SLVT share | at most 32% of cells | 4.3% | 5.4% (1,703 of 31,340 cells) |
+| Cells placed, utilization | a figure | 29,676, 56.4% | 31,340 with 476 spares, 57.6% |
+| SRAM clock lead (hold by skew) | at least 50 ps at FF | 59.6 ps | 60.9 ps (tools/clock_figures.tcl) |
+| clk_core insertion and skew | none | 357.1 ps mean and 77.9 ps skew at SS (own script) | 353.8 ps mean and 86.6 ps skew at SS, 215.1 and 60.4 ps at FF (own script) |
+| Limb cycles | at most 16,418 | 16,416 | 16,416 |
+| Spares | about 40 groups within 20 um | none | 34 groups, 476 cells, reach 18.1 um |
+| Drop-in | release 1.3's ports, pins, pin order, outline | | frozen passed, 0 changes |
+| Equivalence | final = synthesis = RTL | equiv and rtl passed | equiv and rtl passed |
+| DRC | no class of error beyond a stock block's | pass, all windows with cells drawn | pass on all 136 windows that hold cells: the default draw and 23 seeds (runs/excerpts/028_drc.txt) |
+| Router violations | none | 0 | 0 after the route and ECO stages; route_drc 0 markers on the final layout |
+| Coverage, mutants | 90%; 85% and 70% | 100%; 30 of 30 and 20 of 20 | 100% of lines and branches; 30 of 30 and 20 of 20 on the default draw and seeds 1 and 3, 29 of 30 and 20 of 20 on seed 2 |
+| Scan | every flop in a chain | 5,177 flops in 8 chains | 5,244 flops (68 spares) in 8 chains, shifted in simulation |
+| Views | read back within a stated tolerance | SDC equal, Liberty within 2.0 ps | written and read back, bad views failing as they must |
+
+runs/excerpts/028_final_small.png is release 1.4's final layout, and runs/excerpts/028_spares.png draws its spare cells in red over the cell outlines, both by flow/scripts/layout_image.py from run 028's final DEF. runs/excerpts/028_signoff.txt holds the sign-off summary and its worst paths.
+
+STATUS. busy is the command queue's level register ORed with the count of descriptors in flight, as they stand after the same clk_core edge, where it was a register loaded with the level before the edge. A STATUS read with queue_level non-zero now has busy 1: with a command taken on clk_core edge t into an idle unit, a read accepted on t + 1 gives 0x00 and from t + 2 on 0x11. The locked bench checks every STATUS read for it, and its queue run reads STATUS one to three clk_core edges after such a command; it fails on release 1.3's RTL and passes on release 1.4's.
+
+Enable bound. constraints/erft_aut_common.sdc bounds the path from rst_cfg_n through the cfg reset synchronizer's clear and the AND with CTRL.enable to the enable synchronizer's first stage by one clk_core period, with its reason beside it, so the first stage takes the low enable on the first or second clk_core edge after the assertion and no descriptor starts after the third. The other rst_cfg_n paths keep the clk_cfg bound. `make reset_enable_path` times that path at SS on the final layouts of releases 1.1 to 1.4 under each one's own SDC.
+
+Spares. The spares serve fixes of the command queue's checks, the request unit's row sequencing, the route unit's offset arithmetic, the register file's fields and flags, the output stage's skid buffer, count and completion, and the tile buffer's read addressing in the channels (doc/plan.rst, Release 1.4: spare cells; review rows E1 to E7).
 
 - A group is 14 cells: 2 scan flops (SDFHx2), 2 NAND2x2, 2 NOR2x2, AOI22x1, OAI22x1, XOR2x2, 2 INVx2, BUFx3, and a TIEHI and a TIELO that hold every input. The flops' D is on the TIELO, every gate output is open, and each flop is on an ungated clock leaf (clk_cfg beside the register file, clk_core elsewhere) and in a scan chain.
 - 34 groups, 476 cells, 70.9 um2: two rows of six in the north strip, a column of eight in the east strip, a 20 um lattice in the west and south strips, and one group at mid-height in each channel. Those of the control units' strips and the channels are SLVT, the rest LVT. One group stands within about 5 um of the PROGRESS count and one beside the command queue's ready register.
-- flow/spares/groups.csv gives the groups, flow/scripts/spares.tcl places and fixes them after the power grid, and flow/spares/map.csv, written by tools/spare_map.tcl from the final layout, gives each spare's master, place, orientation, clock, Vt and the worst setup slack at SS within 20 um. The map in the checkout comes from run 024's layout (its first line names the DEF); the places are fixed by the spare stage and are the same in every run.
-- The spare check (flow/checks/spare_check.tcl, `make spare_check`, in `make checks` and CI) fails unless every spare is where the map says, unresized, tied, with open outputs, and each flop on a clock leaf and in a chain. On runs 024 and 025 it printed 34 groups, 476 cells and a reach of 18.2 um (the farthest cell from a group), and it fails on a moved spare, a loaded output, a flop off its chain and a missing map.
+- flow/spares/groups.csv gives the groups, flow/scripts/spares.tcl places and fixes them after the power grid, and flow/spares/map.csv, written by tools/spare_map.tcl from run 028's final layout (its first line names the DEF's hash), gives each spare's master, place, orientation, clock, Vt and the worst setup slack at SS within 20 um.
+- The spare check (flow/checks/spare_check.tcl, `make spare_check`, in `make checks` and CI) fails unless every spare is where the map says, unresized, tied, with open outputs, and each flop on a clock leaf and in a chain. On run 028's layout it printed 34 groups, 476 cells and a reach of 18.1 um (the farthest cell from a group), and it fails on a moved spare, a loaded output, a flop off its chain and a missing map.
 
-runs/excerpts/025_spares.png shows the spare cells in red over the cell outlines of run 025's final layout, drawn by `make spare_image`.
+Metal-only trial. `make metal_trial` (flow/scripts/metal_eco.tcl, outside CI and the release build) moves u_cmd_queue.ready_reg onto spare_N10_dff0 and two NOR2 and a buffer of its logic onto the group's spares, on a copy of the final database, and routes only the changed nets again over the others' wires. On run 028's layout, in the clone at 3a66ccd, it changed 11 nets and routed 13 in three attempts. signoff's frozen check with base_layers, ports, pins, pin order and outline gave 0 changes, with 0 cells added, removed, resized or moved; equiv and rtl passed, pairing the spare flop with ready_reg as a copy of it; route_drc found 0 markers and the GDS layer check passed (runs/excerpts/028_metal_trial.txt). base_layers compares cells by master and place (a renamed spare read 0 changes on run 024's layout), so a metal fix renames nothing. The trial is not released.
 
-The metal-only trial (`make metal_trial`, runs/024) moved u_cmd_queue.ready_reg onto spare_N10_dff0 and two NOR2 and a buffer of its logic onto the group's spares, with 0 cells added, removed, resized or moved, and 12 nets routed again over the others' wires. signoff's frozen check with base_layers, ports, pins, pin order and outline, equiv and rtl passed, route_drc found 0 markers and the GDS layer check passed. equiv and rtl pair the spare flop with ready_reg as a copy of it, and base_layers compares cells by master and place (a renamed spare still read 0 changes), so a metal fix renames nothing.
-
-Release 1.3 is now built from its release commit: `make release_13` writes commit 0cbfacf to build/release_1.3/src with git archive and runs that commit's own Makefile there. Its final DEF gave its recorded hash in run 024 and in run 025, a make in a fresh clone that also gave releases 1.1's and 1.2's.
+Release 1.3 is built from its release commit: `make release_13` writes commit 0cbfacf to build/release_1.3/src with git archive and runs that commit's own Makefile there. releases/final_def.sha256 holds the final DEF hashes of releases 1.1, 1.2 and 1.3, which run 028 gave, and of release 1.4 (8a1df491..., from run 028's layout, not yet rebuilt a second time).
 
 How to build each release from this checkout:
 
@@ -29,31 +59,14 @@ How to build each release from this checkout:
 - Release 1.3: `make release_13` builds it to GDS from its commit. Its own Makefile and sign-off configuration are in build/release_1.3/src, and were not run there for sign-off.
 - Release 1.2 (and 1.1 under it): `make release_defs`, with `make release_signoff` and `make release_views` for its sign-off and views.
 
-Figures of the candidate, run 025 (a make in a fresh clone of 5c32f6a), beside release 1.3's:
-
-| Target | Specification | Release 1.3 (run 022) | Candidate (run 025) |
-|---|---|---|---|
-| clk_core setup at SS | 833 ps, 28 ps uncertainty, 5% derate | +9.2 ps | -28.2 ps on 46 outputs (-14.2 ps on 16 after the ECO change, run 026) |
-| Hold at SS, TT and FF | 8 ps uncertainty; the ECO aims at 8 ps | +6.0, +3.3, +0.3 ps | +9.6, +14.9, +9.6 ps |
-| Slew, capacitance | Liberty's limits | 0 pins over | 0 pins over |
-| Power at TT | 2.27 mW for each SRAM | 42.97 mW | 43.62 mW |
-| Static IR drop | at most 2.5% per rail | 1.48% VDD, 2.12% VSS | 1.82% VDD, 2.13% VSS |
-| SLVT share | at most 32% of cells | 4.3% | 5.3% |
-| Cells placed, utilization | a figure | 29,676, 56.4% | 30,994 with 476 spares, 57.7% |
-| clk_core skew, latency | none | 77.9 ps, 357.1 ps at SS (own script) | 53.9 ps, 361.5 ps (signoff) |
-| Limb cycles | at most 16,418 | 16,416 | 16,416 |
-| Spares | about 40 groups within 20 um | none | 34 groups, 476 cells, reach 18.2 um |
-| Drop-in | release 1.3's ports, pins, pin order, outline | | frozen passed, 0 changes |
-| DRC | no class of error beyond a stock block's | pass, all windows with cells drawn | pass on the default draw (no seeds drawn) |
-
-Closed so far: the spare stage, the spare check and map, the metal-only trial, release 1.3 from its commit with its hash, and hold at FF (+9.6 ps in run 025, against the ECO's aim of 8 ps). Run 025, a make in a fresh clone of 5c32f6a, passed every sign-off check but slack and the routing tool row, every own check and bad-input case, the views, and the three release hashes (runs/025).
+Closed in run 028: every sign-off check but the routing tool row, setup at the output ports included (+24.5 ps at SS, where the placement's fanout bound of 32 splits the output select net); hold at FF +9.1 ps against the ECO's aim of 8 ps; the frozen drop-in check against release 1.3; equiv and rtl; DRC on every window that holds cells; every own check on the final layout with its bad-input cases; the views written and read back; and the three release hashes.
 
 Open:
 
-- Setup at SS on the output ports. In run 025 the ECO's slew repair put a buffer beside the output select net's driver within its margin, timed on wire-load estimates, and setup read -28.2 ps on 46 outputs (u_out_stage.skid_count[1] to dout_data). The ECO now repairs slew only where the extraction misses the library's limits, and run 026, the ECO again on run 025's routed layout, read -14.2 ps on 16 outputs. The cause lies before the ECO: the select net has 121 loads on one BUFx24 and a 92 um route, 80 um of it on M2 and M3, so its far pins see about 290 ps of slew (runs/026). The placement repair now bounds fanout at 32 (run 027): the routed layout then read +9.4 ps at SS before the ECO, with no failing endpoint. Its ECO, sign-off and own checks were not run, and are left to the release make. The miss stands in signoff/pending with these figures.
-- The release make in a fresh clone at one commit, with its figures, DRC draws, the record table beside release 1.3's and the tag v1.4.
-- The routing tool row, as in releases 1.1 to 1.3 (DRT-0233, signoff 1.6d).
-- The spare check's coverage figures: within 20 um of the farthest register of the route unit and of the output stage stand 2 groups, and of the tile buffer 1, where a fix of 8 flops wants 4.
+- The routing tool row, as in releases 1.1 to 1.3 (DRT-0233, signoff 1.6d, tried again in run 028). route_drc, the stand-in, read 0 markers.
+- Setup at SS has 3.4 ps of margin, on the command path (cmd_desc[23] to the queue's staged check); release 1.3 had 9.2 ps, on dout_ready to the PROGRESS count.
+- The spare check's coverage figures on run 028's layout: within 20 um of the farthest register of the route unit stands 1 group (3 spare flops), of the output stage 2 groups (2 flops) and of the tile buffer 1 group (2 flops), where a fix of 8 flops wants 4 groups. These are data registers at the field's edges.
+- Mutants on release 1.4's RTL (run 028): 30 of 30 and 20 of 20 on the default draw and seeds 1 and 3, 29 of 30 and 20 of 20 on seed 2. Seed 2's survivor, number 27 here and 28 on release 1.3's RTL, is the copy of the ADDR_DONE constant that selects DONE's bits 31:16, which shows only past 65,535 completions. Release 1.1's mutant 22 survives on release 1.1's bench, as before.
 
 ## Release 1.3: the 1,200 MHz grade
 
@@ -93,6 +106,11 @@ Open:
 - Hold at FF is +0.3 ps in sign-off, where the ECO's repair aims at 8 ps. The ECO routes a slow clock leaf of bank 0's capture clock again after its repair has timed hold on the old wires, and the launch at g_bank[0].capture[36] comes 9.6 ps earlier (runs/023). A delay cell on each endpoint that the repair left under its margin did not reach that path, and was dropped. A fix needs hold timed after the clock nets have their new routes.
 - The routing tool row, as in releases 1.1 and 1.2. signoff 1.6d, tried again in run 022, stops with DRT-0233.
 - Seed 2's mutant 28 survives on the grade's RTL, as on release 1.2's: it moves DONE's bits 31:16, which shows only past 65,535 completions.
+
+Defects found after the release, mended in release 1.4 (release 1.3 stays as built):
+
+- STATUS.busy lags STATUS.queue_level by one clk_core cycle. ERFT-AUT interface, Registers: STATUS bit 0 busy is "a descriptor is queued or in flight", and bits 6:4 queue_level are "descriptors waiting", and in this grade both fields count an accepted descriptor one clk_core cycle after its transfer. With a command taken on clk_core edge t into an idle unit with the enable low, a STATUS read accepted on edge t + 1 gives 0x00, on t + 2 gives 0x10 (queue_level 1 with busy 0) and from t + 3 on 0x11. After a core reset, with a command that waited through it taken on the first edge after, the read gives 0x12. Software that polls STATUS for busy 0 can take a unit with a queued descriptor for idle for one read. busy is a register loaded with the queue level from before the edge. The locked bench now fails on this RTL.
+- The enable's reset bound. ERFT-AUT interface, Resets, rst_cfg_n: "The core sees the enable low within three clk_core cycles of the assertion, so no further descriptor starts until CTRL.enable is written again." Release 1.3's SDC bounds every path from rst_cfg_n by one clk_cfg period (1,666 ps, two core periods), which allows a start on the fourth clk_core edge after the assertion, and its comment claims the three cycles. On release 1.3's final layout at SS, the path from rst_cfg_n to the enable synchronizer's first stage arrives at 218.1 ps, 593.2 ps inside one clk_core period (`make reset_enable_path`, run 028), so the layout holds the rule, though its constraints do not require it.
 
 ## Release 1.2 targets and results
 
@@ -165,6 +183,11 @@ Open:
 - DRC over the whole die. On release 1.2's layout the default draw and seeds 305, 307, 310, 311 and 340 drew and passed all 17 windows that hold the ECO's cells, and 98 of the die's 143 windows in all (runs/022). The other windows were not drawn on this layout; run 016's draws checked 141 of the 143 on release 1.1's, before the ECO rerouted 235 nets.
 - Setup at SS fell from +32.5 ps to +20.5 ps in sign-off, on the new path from dout_ready to the count, whose cells lie about 60 um from the port.
 
+Defects found after the release (release 1.2 stays as built):
+
+- STATUS.busy lags STATUS.queue_level by one clk_core cycle. ERFT-AUT interface, Registers: STATUS bit 0 busy is "a descriptor is queued or in flight", and bits 6:4 queue_level are "descriptors waiting". With a command taken on clk_core edge t into an idle unit with the enable low, a STATUS read accepted on edge t + 1 gives 0x10 (queue_level 1 with busy 0), and from t + 2 on 0x11. Software that polls STATUS for busy 0 can take a unit with a queued descriptor for idle for one read. busy is a register loaded with the queue level from before the edge (releases/1.1/rtl/aut_request.sv). These reads follow from that RTL; the locked bench, which shows the fault on release 1.3, is the grade's and was not run on release 1.2. Release 1.4 mends it.
+- The enable's reset bound. ERFT-AUT interface, Resets, rst_cfg_n: "The core sees the enable low within three clk_core cycles of the assertion, so no further descriptor starts until CTRL.enable is written again." The SDC (releases/1.1/constraints) bounds every path from rst_cfg_n by one clk_cfg period (1,886 ps, two core periods), which allows a start on the fourth clk_core edge after the assertion. On release 1.2's final layout at SS, the path from rst_cfg_n to the enable synchronizer's first stage arrives at 265.1 ps, 658.1 ps inside one clk_core period of 943 ps (`make reset_enable_path`, run 028), so the layout holds the rule, though its constraints do not require it.
+
 ## Release 1.1
 
 Release 1.1 is the block as run 016 built it: the RTL, testbench, reference model, constraints and flow now kept in releases/1.1, the routed layout in build/erft_aut/final (final.gds, final.odb, final.def, final.spef), and the hand-off views in build/erft_aut/views (abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF with an early view each, SPEF, and plain SDC for func and shift). doc/integration.rst says what the chip and the cluster must provide around it. The tag v1.1 marks the release commit, 1d9e3da, which differs from run 016's commit fb7ef74 in the views' Liberty session (commit 2276ae8, with which run 016 wrote its views), in one gcell-grid procedure shared by the ECO check and the router's DRC check (commit d8ecef7, which gave the same markers on run 015's first splice and 0 on run 016's final layout), and in documents and run records. A `make` at the tag runs the ECO stage again, since its check's script changed. Release 1.0 (tag v1.0, commit 8a9d6c2, run 012) routed every signal wire again in its ECO stage. In 1.1 the ECO stage keeps the routed wires: a scratch session routes only the nets that the repair changed, and the clock nets with a pin over 57 ps, while it holds every other net's wires, and the router's checker reads each result (runs/014 to 016). The sessions after the route read the SDC after the routed parasitics, so that the port budgets' reference register is picked on the routed wires, as in sign-off (run 015).
@@ -180,6 +203,8 @@ Open, in release 1.2 too:
 - The ECO stage's branch for a pin left without access (DRT-1231) has never run and has no bad-input case.
 - One mutant of seed 2 survives, bit 0 of the DONE register's address constant (run 010). Every read of every run returns the model's word with it on, and signoff's proof ran out of time without a verdict.
 - The Liberty views read 0.2 to 1.5 ps more slack than the flat block at the ports in run 016, and from 0.2 ps less to 1.5 ps more in run 018, within the 2.0 ps tolerance, and the reset bounds and scan ports are not judged in them. Their session reads the SDC before the parasitics: with the SPEF read first, the clock-to-output arcs at the two lightest loads took the value at the SDC's own 4 fF load, and the check failed at SS on output hold by 0.7 to 1.1 ps over its tolerance (run 016). Why the order changes those arcs was not found.
+
+Defects found after the release (release 1.1 stays as built), the same two as in release 1.2, with the rules quoted there: a STATUS read accepted on the clk_core edge after a command is taken into an idle unit gives 0x10, queue_level 1 with busy 0, and 0x11 from the edge after; and the SDC's clk_cfg bound on rst_cfg_n (1,886 ps) allows a start on the fourth clk_core edge after the assertion. On release 1.1's final layout at SS the path from rst_cfg_n to the enable synchronizer's first stage arrives at 264.5 ps, 658.7 ps inside one clk_core period of 943 ps (`make reset_enable_path`, run 028), so the layout holds the three-cycle rule, though its constraints do not require it.
 
 ## Outline and RTL freeze
 
@@ -204,12 +229,13 @@ The core's height is 1.1991 times its width. The utilization measured on it is 4
 | `make signoff` | release 1.4 to GDS, `signoff run signoff/erft_aut_1200_spares.toml --record` with every check, and the own checks on its final layout with their bad-input cases; fails on SIGNOFF FAIL or ERROR or on any own check. Its frozen check reads release 1.3's final database, which `release_13` builds |
 | `make views` | release 1.4's abstract LEF, netlists with and without supplies, Liberty for SS, TT and FF (each corner in its own session, with an early view), the SPEF and plain SDC of both modes, in build/erft_aut_1200_spares/views; then reads every view back and runs the bad-view cases |
 | `make synth`, `floorplan`, `pdn`, `spares`, `place`, `cts`, `grt`, `route`, `eco`, `gds` | one stage of release 1.4 and those before it; a stage runs again only when the checksums of its inputs or its settings change |
-| `make release_check` | rebuilds releases 1.1 and 1.2 from releases/1.1 and release 1.3 from its commit, and checks their final DEFs against releases/final_def.sha256, after a changed list has been seen to fail |
+| `make release_check` | rebuilds releases 1.1 and 1.2 from releases/1.1 and release 1.3 from its commit, builds release 1.4 to GDS, and checks the four final DEFs against releases/final_def.sha256, after a changed list has been seen to fail |
 | `make release_13` | release 1.3 from commit 0cbfacf (git archive into build/release_1.3/src), with that commit's own Makefile, into build/release_1.3 |
 | `make spare_check`, `spare_check_cases`, `spare_map`, `spare_image` | the spare check on `CHECKS_ODB` against flow/spares/map.csv, with its bad layouts; the map written from the final layout; the final layout's picture with the spares drawn over it |
 | `make metal_trial` | the metal-only trial on a copy of release 1.4's final database, judged by signoff's frozen (base_layers), equiv and rtl, route_drc and the GDS layer check |
 | `make release_signoff`, `release_views` | release 1.2's sign-off and views, as release 1.2 built them (`make -f releases/1.1/Makefile signoff_base` and `views_base` serve release 1.1) |
 | `make retime_release` | release 1.2's final layout timed under the grade's constraints at SS and FF, with the failing endpoints counted by class of path |
+| `make reset_enable_path` | the path from rst_cfg_n to the enable synchronizer's first stage on the final layouts of releases 1.1 to 1.4, timed at SS under each one's own SDC against one clk_core period (tools/reset_enable_path.tcl); builds nothing |
 | `make clock_figures`, `ir_estimate` | insertion delay, skew and SRAM clock lead on the final layout, one corner a session (tools/clock_figures.tcl); the static IR estimate at TT on the placed database (flow/scripts/ir_estimate.tcl) |
 | `make drc_draws` | signoff's drc check for each seed of `DRC_SEEDS`, each in its own folder, and the windows that hold cells and that no draw checked, with the whole sign-off's default draw (tools/drc_windows.py); fails on a failing draw or a window left |
 | `make checks` | scan shift through every chain, scan-input timing in func and shift, four-state reset, GDS layers, SLVT share, the floorplan check, the router's DRC check and the spare check, on `CHECKS_ODB` (release 1.4's placed design by default) |
@@ -230,7 +256,7 @@ The core's height is 1.1991 times its width. The utilization measured on it is 4
 | signoff/ | sign-off configurations of releases 1.1, 1.2 and 1.4 and of the metal-only trial, locked limits, pending items (release 1.3's is in its commit) |
 | doc/ | plan, interface, integration notes, design review |
 | runs/ | run table, run records, report excerpts and pictures |
-| tools/ | generator of the Benes route table, the map of the windows that signoff's drc drew, the re-timing of a layout by class of path, clock figures, and the generator of the spare map |
+| tools/ | generator of the Benes route table, the map of the windows that signoff's drc drew, the re-timing of a layout by class of path, clock figures, the generator of the spare map, and the timing of the reset-to-enable path |
 | tests/cases/ | bad inputs for the project's own checks |
 
 ## Tools
