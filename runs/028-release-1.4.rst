@@ -123,6 +123,8 @@ Metal-only trial
 
 ``make metal_trial TRIAL_INPUTS=`` ran on this layout in the clone at 3a66ccd. It moved u_cmd_queue.ready_reg onto spare_N10_dff0 and two NOR2 and a BUFx3 onto the group's spares, changed 11 nets and routed 13 in three attempts (3 router violations on the first, a marker on a routed net after the second). frozen gave 0 base-layer, port, pin, pin-order and outline changes with 0 cells added, removed, resized or moved; equiv and rtl passed; route_drc found 0 markers in 740 s and the GDS layer check passed. excerpts/028_metal_trial.txt holds the log lines.
 
+After the documents and the hash list were committed, ``make release_check`` in the clone at e8cd825 kept every stage and gave OK for the four final DEFs, release 1.4's included.
+
 What it decided
 ---------------
 

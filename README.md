@@ -51,7 +51,7 @@ Spares. The spares serve fixes of the command queue's checks, the request unit's
 
 Metal-only trial. `make metal_trial` (flow/scripts/metal_eco.tcl, outside CI and the release build) moves u_cmd_queue.ready_reg onto spare_N10_dff0 and two NOR2 and a buffer of its logic onto the group's spares, on a copy of the final database, and routes only the changed nets again over the others' wires. On run 028's layout, in the clone at 3a66ccd, it changed 11 nets and routed 13 in three attempts. signoff's frozen check with base_layers, ports, pins, pin order and outline gave 0 changes, with 0 cells added, removed, resized or moved; equiv and rtl passed, pairing the spare flop with ready_reg as a copy of it; route_drc found 0 markers and the GDS layer check passed (runs/excerpts/028_metal_trial.txt). base_layers compares cells by master and place (a renamed spare read 0 changes on run 024's layout), so a metal fix renames nothing. The trial is not released.
 
-Release 1.3 is built from its release commit: `make release_13` writes commit 0cbfacf to build/release_1.3/src with git archive and runs that commit's own Makefile there. releases/final_def.sha256 holds the final DEF hashes of releases 1.1, 1.2 and 1.3, which run 028 gave, and of release 1.4 (8a1df491..., from run 028's layout, not yet rebuilt a second time).
+Release 1.3 is built from its release commit: `make release_13` writes commit 0cbfacf to build/release_1.3/src with git archive and runs that commit's own Makefile there. releases/final_def.sha256 holds the final DEF hashes of releases 1.1, 1.2 and 1.3, which run 028 gave, and of release 1.4 (8a1df491..., from run 028's layout). `make release_check` in run 028's clone at e8cd825, which rebuilt nothing, gave OK for all four; release 1.4's layout has not been rebuilt a second time.
 
 How to build each release from this checkout:
 
@@ -59,7 +59,7 @@ How to build each release from this checkout:
 - Release 1.3: `make release_13` builds it to GDS from its commit. Its own Makefile and sign-off configuration are in build/release_1.3/src, and were not run there for sign-off.
 - Release 1.2 (and 1.1 under it): `make release_defs`, with `make release_signoff` and `make release_views` for its sign-off and views.
 
-Closed in run 028: every sign-off check but the routing tool row, setup at the output ports included (+24.5 ps at SS, where the placement's fanout bound of 32 splits the output select net); hold at FF +9.1 ps against the ECO's aim of 8 ps; the frozen drop-in check against release 1.3; equiv and rtl; DRC on every window that holds cells; every own check on the final layout with its bad-input cases; the views written and read back; and the three release hashes.
+Closed in run 028: every sign-off check but the routing tool row, setup at the output ports included (+24.5 ps at SS, where the placement's fanout bound of 32 splits the output select net); hold at FF +9.1 ps against the ECO's aim of 8 ps; the frozen drop-in check against release 1.3; equiv and rtl; DRC on every window that holds cells; every own check on the final layout with its bad-input cases; the views written and read back; and the hashes of releases 1.1 to 1.3, with release 1.4's recorded. The tag v1.4 marks the release commit, which differs from 89735b1, where the layout was built, in documents, records, signoff/pending, the release hash list and make targets that build nothing.
 
 Open:
 
