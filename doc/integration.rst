@@ -66,9 +66,9 @@ scan_en and scan_mode must be held at 0 in functional operation. The eight chain
 Views
 -----
 
-Release 1.3, the 1,200 MHz grade, is handed over with the views that ``make views`` of its own commit (0cbfacf, tag v1.3) wrote in run 022. Release 1.4, the grade with spare cells, is written to build/erft_aut_1200_spares by ``make views`` and is not released yet. Release 1.2 is handed over from build/progress/erft_aut (``make release_views``) and release 1.1 from build/erft_aut (``make -f releases/1.1/Makefile views_base``), each with the same files as the table below. The grade's and release 1.2's ports, pins and outline are release 1.1's, which signoff's frozen checks hold, so a cluster floorplan for release 1.1 takes any of them unchanged.
+Release 1.4 (commit 8759ce0, tag v1.4), the grade with spare cells, is handed over for the 1,200 MHz bin with the views that ``make views`` wrote to build/erft_aut_1200_spares in run 028. It is a drop-in for release 1.3 (commit 0cbfacf, tag v1.3), whose views ``make views`` of its own commit wrote in run 022. Release 1.2 is handed over from build/progress/erft_aut (``make release_views``) and release 1.1 from build/erft_aut (``make -f releases/1.1/Makefile views_base``), each with the same files as the table below. The grade's and release 1.2's ports, pins and outline are release 1.1's, which signoff's frozen checks hold, so a cluster floorplan for release 1.1 takes any of them unchanged.
 
-The grade's worst hold slack at FF inside the block is +0.3 ps beyond the 8 ps hold uncertainty (release 1.3, run 022), on a scan path from a capture register to the exit network, where release 1.2 keeps +8.0 ps. A top's flat timing can read hold inside a block a few ps worse than the block's own timing, so the top should time this block flat at FF at least once. Release 1.4's candidate reads +9.6 ps there (run 025).
+Release 1.4's worst hold slack at FF is +9.1 ps beyond the 8 ps hold uncertainty (run 028), from dout_ready to the output stage's skid count under the SDC's input delay. Release 1.3's is +0.3 ps (run 022), on a scan path from a capture register to the exit network, and release 1.2's +8.0 ps. A top's flat timing can read hold inside a block a few ps worse than the block's own timing, so the top should time this block flat at FF at least once.
 
 .. list-table::
    :header-rows: 1

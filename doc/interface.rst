@@ -136,7 +136,7 @@ A descriptor is one 64-bit word on cmd_desc.
 
 The unit checks a descriptor in the cycle that it is accepted. A descriptor with an even g, a limb count of 0 or a reserved bit set is dropped. It never enters the queue, no row is requested for it, and the matching error flag is set (all that apply). The queue holds four checked descriptors. cmd_ready is low while it is full and while the core is in reset, so a command presented to a full queue waits until a place frees. In the 1,200 MHz grade, an accepted descriptor enters the queue on the edge after its transfer, so STATUS.queue_level and STATUS.busy count it one clk_core cycle later. Until then it holds a place whatever its check found, so a rejected descriptor that takes the last place drops cmd_ready for one cycle. Its error event keeps the transfer edge.
 
-A descriptor starts when it is at the head of the queue, the previous descriptor has presented its last row request on din_req, taken or not, and the enable (CTRL.enable as the core sees it) is high. It can leave the queue on the first edge at which that request is valid, whether or not din_req_ready takes it there, and cmd_ready and STATUS show when. A pass-2 descriptor also waits until every output beat of all earlier descriptors has been accepted on dout, because its rows are the ones those beats write. Only a pass-2 descriptor waits: a pass-1 descriptor must not read rows that an earlier descriptor, queued or in flight, writes, so software queues it once DONE counts that descriptor. A start on the third clk_core edge after the clk_cfg edge that performs a write of CTRL.enable, or later, sees the new value, and a start on an earlier edge sees the old one. Once started, a descriptor always runs to its last output beat, whatever the enable does. Clearing the enable only stops the next start. A descriptor that reaches the head as software clears the enable either starts or stays queued, and which one is not defined; it never starts in part.
+A descriptor starts when it is at the head of the queue, the previous descriptor has presented its last row request on din_req, taken or not, and the enable (CTRL.enable as the core sees it) is high. It can leave the queue on the first edge at which that request is valid, whether or not din_req_ready takes it there, and cmd_ready and STATUS show when. A pass-2 descriptor also waits until every output beat of all earlier descriptors has been accepted on dout, because its rows are the ones those beats write. Only a pass-2 descriptor waits: a pass-1 descriptor must not read rows that an earlier descriptor, queued or in flight, writes, so software queues it once DONE counts that descriptor. A start on the third clk_core edge after the clk_cfg edge that performs a write of CTRL.enable, or later, sees the new value, and a start on an earlier edge sees the old one. Once started, a descriptor always runs to its last output beat, whatever the enable does. Clearing the enable only stops the next start. A descriptor that reaches the head as software clears the enable starts or stays queued by that rule, and never starts in part.
 
 Passes
 ------
@@ -220,7 +220,7 @@ PROGRESS counts the output beats of the oldest descriptor that has not completed
 
 DONE counts the descriptor on the first clk_cfg edge after edge e, which is edge e+1 or e+2. Between e and that clk_cfg edge the descriptor is complete in PROGRESS but not yet in DONE.
 
-A read returns PROGRESS, STATUS.busy and STATUS.queue_level as they stood after the clk_core edge before the clk_cfg edge that accepts the read. A beat accepted on the accepting edge itself is therefore not in the value, while DONE, like every register on clk_cfg, is read as it stood before that edge's update.
+A read returns PROGRESS, STATUS.busy and STATUS.queue_level as they stood after the clk_core edge before the clk_cfg edge that accepts the read. A beat accepted on the accepting edge itself is therefore not in the value, while DONE, like every register on clk_cfg, is read as it stood before that edge's update. STATUS.busy drops a completed descriptor on edge e+1, so a read accepted on e+1 still counts it.
 
 rst_core_n asserts with no relation to clk_core, and the clear reaches the bits of the count on different edges when the assertion lies close to an edge. With the assertion between edges k-1 and k, the count after edge k is any mix of the bits of the count before edge k, of that count plus one, and zeros. A read accepted on edge k returns the count after edge k-1 as usual, a read accepted on edge k+1 can return that mix, and a read accepted on edge k+2 or later returns 0 until beats flow again.
 

@@ -59,7 +59,7 @@ How to build each release from this checkout:
 - Release 1.3: `make release_13` builds it to GDS from its commit. Its own Makefile and sign-off configuration are in build/release_1.3/src, and were not run there for sign-off.
 - Release 1.2 (and 1.1 under it): `make release_defs`, with `make release_signoff` and `make release_views` for its sign-off and views.
 
-Closed in run 028: every sign-off check but the routing tool row, setup at the output ports included (+24.5 ps at SS, where the placement's fanout bound of 32 splits the output select net); hold at FF +9.1 ps against the ECO's aim of 8 ps; the frozen drop-in check against release 1.3; equiv and rtl; DRC on every window that holds cells; every own check on the final layout with its bad-input cases; the views written and read back; and the hashes of releases 1.1 to 1.3, with release 1.4's recorded. The tag v1.4 marks the release commit, which differs from 89735b1, where the layout was built, in documents, records, signoff/pending, the release hash list and make targets that build nothing.
+Closed in run 028: every sign-off check but the routing tool row, setup at the output ports included (+24.5 ps at SS, where the placement's fanout bound of 32 splits the output select net); hold at FF +9.1 ps against the ECO's aim of 8 ps; the frozen drop-in check against release 1.3; equiv and rtl; DRC on every window that holds cells; every own check on the final layout with its bad-input cases; the views written and read back; and the hashes of releases 1.1 to 1.3, with release 1.4's recorded. Release 1.4 is commit 8759ce0 (tag v1.4), which differs from 89735b1, where the layout was built, in documents, records, signoff/pending, the release hash list and make targets that build nothing.
 
 Open:
 
@@ -152,7 +152,7 @@ A tag is not kept in every clone, so each release is named by its commit too.
 | 1.1 | v1.1 | 1d9e3da | 016 | the ECO stage routes only the nets that its repair changed |
 | 1.2 | v1.2 | fc1e2a7 | 018 (017 for the trials) | the PROGRESS register, put into release 1.1's layout by a placement ECO |
 | 1.3 | v1.3 | 0cbfacf | 022 (019 to 021 and 023 for the trials) | the 1,200 MHz grade erft_aut_1200, built from RTL in release 1.2's outline and pins |
-| 1.4 | not yet | | candidate 025, trials 024, 026 and 027 | the grade with spare cells in its base layers |
+| 1.4 | v1.4 | 8759ce0 | 028 (024 to 027 for the candidate and trials) | the grade with spare cells in its base layers, STATUS.busy in step with STATUS.queue_level, and the enable's reset bound of one clk_core period |
 
 ## Release 1.2
 
