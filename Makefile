@@ -166,6 +166,30 @@ reset_enable_path: platform
 		cat $(RESET_PATH_DIR)/$$name.txt | tee -a $(RESET_PATH_DIR)/reset_path.txt; \
 	done
 
+# ECO PATH TRACE
+# The worst setup path at SS and the hold paths at FF from one input port (TRACE_FROM), on release
+# 1.4's routed layout before the ECO (with the extraction that the ECO's clock pass read) and on its
+# final layout, each corner in a session of its own (tools/eco_path_trace.tcl). It builds nothing.
+TRACE_DIR := $(BUILD)/eco_path_trace
+TRACE_FROM ?= cmd_desc[23]
+TRACE_LAYOUTS := \
+	before_eco=$(WORK_HOME)/route/route.odb=$(WORK_HOME)/eco_clock/before.spef \
+	final=$(FINAL_ODB)=$(WORK_HOME)/final/final.spef
+
+.PHONY: eco_path_trace
+eco_path_trace: platform
+	mkdir -p $(TRACE_DIR)
+	@rm -f $(TRACE_DIR)/trace.txt; \
+	for layout in $(TRACE_LAYOUTS); do \
+		name=$${layout%%=*}; rest=$${layout#*=}; odb=$${rest%%=*}; spef=$${rest#*=}; \
+		for corner in SS FF; do \
+			$(PNR_ENV) TRACE_NAME=$$name TRACE_CORNER=$$corner TRACE_ODB=$$odb TRACE_SPEF=$$spef TRACE_FROM='$(TRACE_FROM)' \
+				$(OPENROAD_RUN) tools/eco_path_trace.tcl > $(TRACE_DIR)/$$name.$$corner.log 2>&1 \
+				|| { tail -20 $(TRACE_DIR)/$$name.$$corner.log; exit 1; }; \
+			grep '^trace ' $(TRACE_DIR)/$$name.$$corner.log | tee -a $(TRACE_DIR)/trace.txt; \
+		done; \
+	done
+
 # DRC DRAWS
 # signoff's drc check runs the deck on 36 of the die's 143 windows, and --seed draws others.
 # drc_draws runs the check once for each seed of DRC_SEEDS, each into a folder of its own, and then

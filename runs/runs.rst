@@ -325,3 +325,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 31,340
      - 4,332.8
      - 028-release-1.4.rst
+   * - 029
+     - 8759ce0 (fresh clone)
+     - release 1.4 built again from its commit to GDS, sign-off, own checks and views, releases 1.1 to 1.3 rebuilt; all four final DEF hashes OK; SIGNOFF OPEN with the routing tool row only; the ECO's setup loss traced to one hold cell
+     - +3.4
+     - 0
+     - +14.6 SS, +9.1 FF
+     - 0
+     - as run 028 (same final DEF)
+     - 31,340
+     - 4,332.8
+     - 029-release-1.4-second-build.rst

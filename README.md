@@ -51,7 +51,7 @@ Spares. The spares serve fixes of the command queue's checks, the request unit's
 
 Metal-only trial. `make metal_trial` (flow/scripts/metal_eco.tcl, outside CI and the release build) moves u_cmd_queue.ready_reg onto spare_N10_dff0 and two NOR2 and a buffer of its logic onto the group's spares, on a copy of the final database, and routes only the changed nets again over the others' wires. On run 028's layout, in the clone at 3a66ccd, it changed 11 nets and routed 13 in three attempts. signoff's frozen check with base_layers, ports, pins, pin order and outline gave 0 changes, with 0 cells added, removed, resized or moved; equiv and rtl passed, pairing the spare flop with ready_reg as a copy of it; route_drc found 0 markers and the GDS layer check passed (runs/excerpts/028_metal_trial.txt). base_layers compares cells by master and place (a renamed spare read 0 changes on run 024's layout), so a metal fix renames nothing. The trial is not released.
 
-Release 1.3 is built from its release commit: `make release_13` writes commit 0cbfacf to build/release_1.3/src with git archive and runs that commit's own Makefile there. releases/final_def.sha256 holds the final DEF hashes of releases 1.1, 1.2 and 1.3, which run 028 gave, and of release 1.4 (8a1df491..., from run 028's layout). `make release_check` in run 028's clone at e8cd825, which rebuilt nothing, gave OK for all four; release 1.4's layout has not been rebuilt a second time.
+Release 1.3 is built from its release commit: `make release_13` writes commit 0cbfacf to build/release_1.3/src with git archive and runs that commit's own Makefile there. releases/final_def.sha256 holds the final DEF hashes of releases 1.1, 1.2 and 1.3, which run 028 gave, and of release 1.4 (8a1df491..., from run 028's layout). `make release_check` in run 028's clone at e8cd825, which rebuilt nothing, gave OK for all four. Run 029, `make -j3` in a fresh clone of release 1.4's commit 8759ce0 with an empty build folder, built release 1.4 again from RTL with the same final DEF hash, and gave OK for all four.
 
 How to build each release from this checkout:
 
@@ -63,8 +63,8 @@ Closed in run 028: every sign-off check but the routing tool row, setup at the o
 
 Open:
 
-- The routing tool row, as in releases 1.1 to 1.3 (DRT-0233, signoff 1.6d, tried again in run 028). route_drc, the stand-in, read 0 markers.
-- Setup at SS has 3.4 ps of margin, on the command path (cmd_desc[23] to the queue's staged check); release 1.3 had 9.2 ps, on dout_ready to the PROGRESS count.
+- The routing tool row, as in releases 1.1 to 1.3 (DRT-0233, signoff 1.6d, tried again in runs 028 and 029). route_drc, the stand-in, read 0 markers.
+- Setup at SS has 3.4 ps of margin, on the command path (cmd_desc[23] to the queue's staged check); release 1.3 had 9.2 ps, on dout_ready to the PROGRESS count. The ECO's hold repair set it. For 1 ps of hold at FF on cmd_desc[23] to error_event[2], it put an HB4xp67 on the port's net ahead of the input buffer that also feeds the staged check, which added 79.4 ps at SS to that path (+89.7 ps before the ECO, +3.4 ps after; `make eco_path_trace`, run 029, runs/excerpts/029_eco_path_trace.txt). The layout stays as built.
 - The spare check's coverage figures on run 028's layout: within 20 um of the farthest register of the route unit stands 1 group (3 spare flops), of the output stage 2 groups (2 flops) and of the tile buffer 1 group (2 flops), where a fix of 8 flops wants 4 groups. These are data registers at the field's edges.
 - Mutants on release 1.4's RTL (run 028): 30 of 30 and 20 of 20 on the default draw and seeds 1 and 3, 29 of 30 and 20 of 20 on seed 2. Seed 2's survivor, number 27 here and 28 on release 1.3's RTL, is the copy of the ADDR_DONE constant that selects DONE's bits 31:16, which shows only past 65,535 completions. Release 1.1's mutant 22 survives on release 1.1's bench, as before.
 
@@ -152,7 +152,7 @@ A tag is not kept in every clone, so each release is named by its commit too.
 | 1.1 | v1.1 | 1d9e3da | 016 | the ECO stage routes only the nets that its repair changed |
 | 1.2 | v1.2 | fc1e2a7 | 018 (017 for the trials) | the PROGRESS register, put into release 1.1's layout by a placement ECO |
 | 1.3 | v1.3 | 0cbfacf | 022 (019 to 021 and 023 for the trials) | the 1,200 MHz grade erft_aut_1200, built from RTL in release 1.2's outline and pins |
-| 1.4 | v1.4 | 8759ce0 | 028 (024 to 027 for the candidate and trials) | the grade with spare cells in its base layers, STATUS.busy in step with STATUS.queue_level, and the enable's reset bound of one clk_core period |
+| 1.4 | v1.4 | 8759ce0 | 028, and 029 at the commit itself (024 to 027 for the candidate and trials) | the grade with spare cells in its base layers, STATUS.busy in step with STATUS.queue_level, and the enable's reset bound of one clk_core period |
 
 ## Release 1.2
 
@@ -236,6 +236,7 @@ The core's height is 1.1991 times its width. The utilization measured on it is 4
 | `make release_signoff`, `release_views` | release 1.2's sign-off and views, as release 1.2 built them (`make -f releases/1.1/Makefile signoff_base` and `views_base` serve release 1.1) |
 | `make retime_release` | release 1.2's final layout timed under the grade's constraints at SS and FF, with the failing endpoints counted by class of path |
 | `make reset_enable_path` | the path from rst_cfg_n to the enable synchronizer's first stage on the final layouts of releases 1.1 to 1.4, timed at SS under each one's own SDC against one clk_core period (tools/reset_enable_path.tcl); builds nothing |
+| `make eco_path_trace` | the worst setup path at SS and the three worst hold paths at FF from one input port (TRACE_FROM, cmd_desc[23] by default) on release 1.4's routed layout before the ECO and on its final layout, with the ten worst setup endpoints of each, each corner in a session of its own (tools/eco_path_trace.tcl); builds nothing, and fails on a port that does not exist |
 | `make clock_figures`, `ir_estimate` | insertion delay, skew and SRAM clock lead on the final layout, one corner a session (tools/clock_figures.tcl); the static IR estimate at TT on the placed database (flow/scripts/ir_estimate.tcl) |
 | `make drc_draws` | signoff's drc check for each seed of `DRC_SEEDS`, each in its own folder, and the windows that hold cells and that no draw checked, with the whole sign-off's default draw (tools/drc_windows.py); fails on a failing draw or a window left |
 | `make checks` | scan shift through every chain, scan-input timing in func and shift, four-state reset, GDS layers, SLVT share, the floorplan check, the router's DRC check and the spare check, on `CHECKS_ODB` (release 1.4's placed design by default) |
