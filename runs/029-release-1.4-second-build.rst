@@ -11,7 +11,7 @@ Release 1.4's final DEF has SHA-256 8a1df491...6349bc4c1a8099, the hash recorded
 Sign-off
 --------
 
-signoff ended with SIGNOFF OPEN: 28 checks passed, and routing stood open on its tool row. The figures line equals run 028's (setup +3.4 ps, hold +9.1 ps, 43.627 mW, 4,332.8 um2, 23,457 timed endpoints), and ``--record`` wrote runs/signoff.csv with no change. Every own check passed and every bad-input case failed as it must.
+signoff ended with SIGNOFF OPEN: 28 checks passed, and routing stood open on its tool row. The figures line equals run 028's (setup +3.4 ps, hold +9.1 ps, 43.627 mW, 4,332.8 um2, 23,457 timed endpoints), and ``--record`` wrote runs/signoff.csv with no change. Every own check passed, route_drc with 0 markers (610 s), and every bad-input case failed as it must.
 
 The routing tool row was tried again before the build, with ``signoff run --only routing`` on run 028's layout (signoff 1.6d, 32 s). The router's checker stopped with DRT-0233 (V9 does not have any vias), as in the full sign-off of this run. The row stays open, and route_drc stands in.
 
