@@ -166,6 +166,38 @@ reset_enable_path: platform
 		cat $(RESET_PATH_DIR)/$$name.txt | tee -a $(RESET_PATH_DIR)/reset_path.txt; \
 	done
 
+# THE LOCKED BENCH ON RELEASES 1.1 AND 1.2
+# Release 1.4's bench (tb/) built by Verilator against release 1.1's RTL (releases/1.1/rtl) and
+# release 1.2's (the patched copy in build/progress/src), each with its SRAM model, with the clock
+# gate cell modelled by tests/cases/icg_cell_model.sv, and run once with its queue run's plusargs
+# at their clk_core period of 0.943 ns. The bench checks the grade's interface, so release 1.1 also fails its PROGRESS reads.
+# The target prints each run's ERROR lines and verdict, and fails when a build or a run gives no
+# verdict line. It builds no layout.
+OLD_BENCH_DIR := $(BUILD)/old_release_bench
+OLD_BENCH_RUN := +test=queue +seed=5 +period_ns=0.943
+OLD_BENCH_RTL = \
+	release_1.1=releases/1.1/rtl/models/fakeregfile_128x64.sv,$(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("releases/1.1/design.json"))["files"]))') \
+	release_1.2=$(BUILD)/progress/src/rtl/models/fakeregfile_128x64.sv,$(shell test -f $(BUILD)/progress/design.json && $(PYTHON) -c 'import json; print(",".join(json.load(open("$(BUILD)/progress/design.json"))["files"]))')
+
+.PHONY: old_release_bench old_release_source
+old_release_source:
+	$(RELEASE_MAKE) progress_source
+
+old_release_bench: old_release_source
+	mkdir -p $(OLD_BENCH_DIR)
+	@rm -f $(OLD_BENCH_DIR)/verdicts.txt; \
+	for entry in $(OLD_BENCH_RTL); do \
+		name=$${entry%%=*}; files=$$(echo $${entry#*=} | tr , ' '); \
+		test -n "$$files" || { echo "old_release_bench: no RTL list for $$name"; exit 1; }; \
+		rm -rf $(OLD_BENCH_DIR)/$$name; \
+		verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module erft_aut_tb --timescale 1ns/1ps \
+			-Mdir $(OLD_BENCH_DIR)/$$name -j 4 tests/cases/icg_cell_model.sv $$files tb/aut_scratchpad.sv tb/erft_aut_tb.sv \
+			> $(OLD_BENCH_DIR)/$$name.build.log 2>&1 || { tail -20 $(OLD_BENCH_DIR)/$$name.build.log; exit 1; }; \
+		timeout 300 $(OLD_BENCH_DIR)/$$name/Verft_aut_tb $(OLD_BENCH_RUN) > $(OLD_BENCH_DIR)/$$name.log 2>&1; \
+		grep -q -E '^BENCH (PASS|FAIL)$$' $(OLD_BENCH_DIR)/$$name.log || { tail -20 $(OLD_BENCH_DIR)/$$name.log; echo "old_release_bench: $$name gave no verdict"; exit 1; }; \
+		grep -E '^(ERROR|BENCH)' $(OLD_BENCH_DIR)/$$name.log | sed "s/^/$$name: /" | tee -a $(OLD_BENCH_DIR)/verdicts.txt; \
+	done
+
 # ECO PATH TRACE
 # The worst setup path at SS and the hold paths at FF from one input port (TRACE_FROM), on release
 # 1.4's routed layout before the ECO (with the extraction that the ECO's clock pass read) and on its

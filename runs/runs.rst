@@ -336,3 +336,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 31,340
      - 4,332.8
      - 029-release-1.4-second-build.rst
+   * - 030
+     - 8759ce0 with the target copied in
+     - release 1.4's bench on the RTL of releases 1.1 and 1.2 (make old_release_bench): both fail the queue run on the STATUS read 0x10
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 030-old-release-bench.rst

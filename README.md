@@ -185,7 +185,7 @@ Open:
 
 Defects found after the release (release 1.2 stays as built):
 
-- STATUS.busy lags STATUS.queue_level by one clk_core cycle. ERFT-AUT interface, Registers: STATUS bit 0 busy is "a descriptor is queued or in flight", and bits 6:4 queue_level are "descriptors waiting". With a command taken on clk_core edge t into an idle unit with the enable low, a STATUS read accepted on edge t + 1 gives 0x10 (queue_level 1 with busy 0), and from t + 2 on 0x11. Software that polls STATUS for busy 0 can take a unit with a queued descriptor for idle for one read. busy is a register loaded with the queue level from before the edge (releases/1.1/rtl/aut_request.sv). These reads follow from that RTL; the locked bench, which shows the fault on release 1.3, is the grade's and was not run on release 1.2. Release 1.4 mends it.
+- STATUS.busy lags STATUS.queue_level by one clk_core cycle. ERFT-AUT interface, Registers: STATUS bit 0 busy is "a descriptor is queued or in flight", and bits 6:4 queue_level are "descriptors waiting". With a command taken on clk_core edge t into an idle unit with the enable low, a STATUS read accepted on edge t + 1 gives 0x10 (queue_level 1 with busy 0), and from t + 2 on 0x11. Software that polls STATUS for busy 0 can take a unit with a queued descriptor for idle for one read. busy is a register loaded with the queue level from before the edge (releases/1.1/rtl/aut_request.sv). Release 1.4's bench, built against this RTL by `make old_release_bench` (run 030), fails its queue run at 0.943 ns on that read alone: "STATUS read on edge 99495 gave 00000010, queue_level without busy". Release 1.4 mends it.
 - The enable's reset bound. ERFT-AUT interface, Resets, rst_cfg_n: "The core sees the enable low within three clk_core cycles of the assertion, so no further descriptor starts until CTRL.enable is written again." The SDC (releases/1.1/constraints) bounds every path from rst_cfg_n by one clk_cfg period (1,886 ps, two core periods), which allows a start on the fourth clk_core edge after the assertion. On release 1.2's final layout at SS, the path from rst_cfg_n to the enable synchronizer's first stage arrives at 265.1 ps, 658.1 ps inside one clk_core period of 943 ps (`make reset_enable_path`, run 028), so the layout holds the rule, though its constraints do not require it.
 
 ## Release 1.1
@@ -204,7 +204,7 @@ Open, in release 1.2 too:
 - One mutant of seed 2 survives, bit 0 of the DONE register's address constant (run 010). Every read of every run returns the model's word with it on, and signoff's proof ran out of time without a verdict.
 - The Liberty views read 0.2 to 1.5 ps more slack than the flat block at the ports in run 016, and from 0.2 ps less to 1.5 ps more in run 018, within the 2.0 ps tolerance, and the reset bounds and scan ports are not judged in them. Their session reads the SDC before the parasitics: with the SPEF read first, the clock-to-output arcs at the two lightest loads took the value at the SDC's own 4 fF load, and the check failed at SS on output hold by 0.7 to 1.1 ps over its tolerance (run 016). Why the order changes those arcs was not found.
 
-Defects found after the release (release 1.1 stays as built), the same two as in release 1.2, with the rules quoted there: a STATUS read accepted on the clk_core edge after a command is taken into an idle unit gives 0x10, queue_level 1 with busy 0, and 0x11 from the edge after; and the SDC's clk_cfg bound on rst_cfg_n (1,886 ps) allows a start on the fourth clk_core edge after the assertion. On release 1.1's final layout at SS the path from rst_cfg_n to the enable synchronizer's first stage arrives at 264.5 ps, 658.7 ps inside one clk_core period of 943 ps (`make reset_enable_path`, run 028), so the layout holds the three-cycle rule, though its constraints do not require it.
+Defects found after the release (release 1.1 stays as built), the same two as in release 1.2, with the rules quoted there: a STATUS read accepted on the clk_core edge after a command is taken into an idle unit gives 0x10, queue_level 1 with busy 0, and 0x11 from the edge after (release 1.4's bench on this RTL, `make old_release_bench`, run 030, fails its queue run on that read, and on the PROGRESS reads that release 1.1 lacks); and the SDC's clk_cfg bound on rst_cfg_n (1,886 ps) allows a start on the fourth clk_core edge after the assertion. On release 1.1's final layout at SS the path from rst_cfg_n to the enable synchronizer's first stage arrives at 264.5 ps, 658.7 ps inside one clk_core period of 943 ps (`make reset_enable_path`, run 028), so the layout holds the three-cycle rule, though its constraints do not require it.
 
 ## Outline and RTL freeze
 
@@ -236,6 +236,7 @@ The core's height is 1.1991 times its width. The utilization measured on it is 4
 | `make release_signoff`, `release_views` | release 1.2's sign-off and views, as release 1.2 built them (`make -f releases/1.1/Makefile signoff_base` and `views_base` serve release 1.1) |
 | `make retime_release` | release 1.2's final layout timed under the grade's constraints at SS and FF, with the failing endpoints counted by class of path |
 | `make reset_enable_path` | the path from rst_cfg_n to the enable synchronizer's first stage on the final layouts of releases 1.1 to 1.4, timed at SS under each one's own SDC against one clk_core period (tools/reset_enable_path.tcl); builds nothing |
+| `make old_release_bench` | release 1.4's bench built by Verilator against the RTL of releases 1.1 and 1.2 (with tests/cases/icg_cell_model.sv for the clock gate cell) and run once with its queue run's plusargs at 0.943 ns; prints each run's ERROR lines and verdict, and fails when a build or a run gives no verdict; builds no layout |
 | `make eco_path_trace` | the worst setup path at SS and the three worst hold paths at FF from one input port (TRACE_FROM, cmd_desc[23] by default) on release 1.4's routed layout before the ECO and on its final layout, with the ten worst setup endpoints of each, each corner in a session of its own (tools/eco_path_trace.tcl); builds nothing, and fails on a port that does not exist |
 | `make clock_figures`, `ir_estimate` | insertion delay, skew and SRAM clock lead on the final layout, one corner a session (tools/clock_figures.tcl); the static IR estimate at TT on the placed database (flow/scripts/ir_estimate.tcl) |
 | `make drc_draws` | signoff's drc check for each seed of `DRC_SEEDS`, each in its own folder, and the windows that hold cells and that no draw checked, with the whole sign-off's default draw (tools/drc_windows.py); fails on a failing draw or a window left |
