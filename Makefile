@@ -170,9 +170,9 @@ reset_enable_path: platform
 # Release 1.4's bench (tb/) built by Verilator against release 1.1's RTL (releases/1.1/rtl) and
 # release 1.2's (the patched copy in build/progress/src), each with its SRAM model, with the clock
 # gate cell modelled by tests/cases/icg_cell_model.sv, and run once with its queue run's plusargs
-# at their clk_core period of 0.943 ns. The bench checks the grade's interface, so release 1.1 also fails its PROGRESS reads.
-# The target prints each run's ERROR lines and verdict, and fails when a build or a run gives no
-# verdict line. It builds no layout.
+# at their clk_core period of 0.943 ns. The bench checks the grade's interface, so release 1.1 also
+# fails its PROGRESS reads. The target prints each run's ERROR lines and verdict, and fails when a
+# build or a run gives no verdict line. It builds no layout.
 OLD_BENCH_DIR := $(BUILD)/old_release_bench
 OLD_BENCH_RUN := +test=queue +seed=5 +period_ns=0.943
 OLD_BENCH_RTL = \
