@@ -25,7 +25,7 @@ Where the ECO took setup
 - hold823 adds 79.4 ps at SS, and input873 takes 6.7 ps more with the slower input slew, so the arrival at the staged check comes 86.3 ps later. That path fell to +3.4 ps, the layout's worst. Hold from cmd_desc[23] rose to +68.2 ps at the staged check and +78.0 ps at the error flag.
 - The other endpoints among the ten worst before the ECO moved by 1.3 ps or less: progress_count[14] reads +15.4 ps after it. The error flag and rejected_last, behind the same stem, fell from +172.8 and +107.8 ps to +18.0 and +20.1 ps.
 
-So the drop from +15.1 ps to +3.4 ps has one cause. For 1 ps of hold on one branch, the repair put a delay cell on the shared stem. Two fixes were not tried: a hold repair with a setup margin, and a delay cell on the branch alone. A flow change would change release 1.4's layout, so it waits for a later release. excerpts/029_eco_path_trace.txt holds the trace and the paths.
+So the drop from +15.1 ps to +3.4 ps has one cause. For 1 ps of hold on one branch, the repair put a delay cell on the shared stem. Two fixes were not tried in this run: a hold repair with a setup margin, and a delay cell on the branch alone. Run 031 tried the first. A flow change would change release 1.4's layout, so it waits for a later release. excerpts/029_eco_path_trace.txt holds the trace and the paths.
 
 ``make eco_path_trace TRACE_FROM=cmd_nothing`` failed on the missing port, as it must.
 

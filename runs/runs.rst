@@ -347,3 +347,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS in ps. 
      - 
      - 
      - 030-old-release-bench.rst
+   * - 031
+     - cf105df with one line of eco.tcl changed (trial, not kept)
+     - ECO to GDS on a copy of run 028's routed layout, hold repair with -setup_margin 20; signoff slack, clocks and electrical pass
+     - +15.0
+     - 0
+     - +14.6 SS, +9.1 FF
+     - 0
+     - route_drc 0
+     - 
+     - 
+     - 031-eco-hold-setup-margin-trial.rst

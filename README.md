@@ -64,7 +64,7 @@ Closed in run 028: every sign-off check but the routing tool row, setup at the o
 Open:
 
 - The routing tool row, as in releases 1.1 to 1.3 (DRT-0233, signoff 1.6d, tried again in runs 028 and 029). route_drc, the stand-in, read 0 markers.
-- Setup at SS has 3.4 ps of margin, on the command path (cmd_desc[23] to the queue's staged check); release 1.3 had 9.2 ps, on dout_ready to the PROGRESS count. The ECO's hold repair set it. For 1 ps of hold at FF on cmd_desc[23] to error_event[2], it put an HB4xp67 on the port's net ahead of the input buffer that also feeds the staged check, which added 79.4 ps at SS to that path (+89.7 ps before the ECO, +3.4 ps after; `make eco_path_trace`, run 029, runs/excerpts/029_eco_path_trace.txt). The layout stays as built.
+- Setup at SS has 3.4 ps of margin, on the command path (cmd_desc[23] to the queue's staged check); release 1.3 had 9.2 ps, on dout_ready to the PROGRESS count. The ECO's hold repair set it. For 1 ps of hold at FF on cmd_desc[23] to error_event[2], it put an HB4xp67 on the port's net ahead of the input buffer that also feeds the staged check, which added 79.4 ps at SS to that path (+89.7 ps before the ECO, +3.4 ps after; `make eco_path_trace`, run 029, runs/excerpts/029_eco_path_trace.txt). The same repair with a setup margin of 20 ps, tried on a copy of the layout, left +15.0 ps of setup with the same hold (run 031, not kept). The layout stays as built.
 - The spare check's coverage figures on run 028's layout: within 20 um of the farthest register of the route unit stands 1 group (3 spare flops), of the output stage 2 groups (2 flops) and of the tile buffer 1 group (2 flops), where a fix of 8 flops wants 4 groups. These are data registers at the field's edges.
 - Mutants on release 1.4's RTL (run 028): 30 of 30 and 20 of 20 on the default draw and seeds 1 and 3, 29 of 30 and 20 of 20 on seed 2. Seed 2's survivor, number 27 here and 28 on release 1.3's RTL, is the copy of the ADDR_DONE constant that selects DONE's bits 31:16, which shows only past 65,535 completions. Release 1.1's mutant 22 survives on release 1.1's bench, as before.
 
