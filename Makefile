@@ -177,7 +177,7 @@ OLD_BENCH_DIR := $(BUILD)/old_release_bench
 OLD_BENCH_RUN := +test=queue +seed=5 +period_ns=0.943
 OLD_BENCH_RTL = \
 	release_1.1=releases/1.1/rtl/models/fakeregfile_128x64.sv,$(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("releases/1.1/design.json"))["files"]))') \
-	release_1.2=$(BUILD)/progress/src/rtl/models/fakeregfile_128x64.sv,$(shell test -f $(BUILD)/progress/design.json && $(PYTHON) -c 'import json; print(",".join(json.load(open("$(BUILD)/progress/design.json"))["files"]))')
+	release_1.2=$(BUILD)/progress/src/rtl/models/fakeregfile_128x64.sv,$(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("$(BUILD)/progress/design.json"))["files"]))')
 
 .PHONY: old_release_bench old_release_source
 old_release_source:
@@ -188,7 +188,6 @@ old_release_bench: old_release_source
 	@rm -f $(OLD_BENCH_DIR)/verdicts.txt; \
 	for entry in $(OLD_BENCH_RTL); do \
 		name=$${entry%%=*}; files=$$(echo $${entry#*=} | tr , ' '); \
-		test -n "$$files" || { echo "old_release_bench: no RTL list for $$name"; exit 1; }; \
 		rm -rf $(OLD_BENCH_DIR)/$$name; \
 		verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module erft_aut_tb --timescale 1ns/1ps \
 			-Mdir $(OLD_BENCH_DIR)/$$name -j 4 tests/cases/icg_cell_model.sv $$files tb/aut_scratchpad.sv tb/erft_aut_tb.sv \
